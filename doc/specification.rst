@@ -57,7 +57,7 @@ shift of a non-negative value. ``sat(x)`` clips a value to 0xFFFE.
      - at most 8 x 255 x 0xFFFE
    * - range r
      - 13 bits, in sixteenths of a bin
-     - 0 to 6,400
+     - 9 to 6,384
 
 The code 0xFFFF marks a bin that no surviving shot could reach. It is carried
 from the lanes through the merge into the peak engine, and every data value
@@ -107,7 +107,8 @@ F(g, b) of its gate and bin::
     else:           c = min(floor(h * N / S), 0xFFFE)
                     v = sat(floor(c * F(g, b) / 4096))
 
-A bin with S(b) <= 0 and h > 0 also sets the sticky status bit NODATA_HIT.
+A bin with S(b) <= 0 and h > 0 also sets the sticky status bit NODATA_HIT
+when the lanes process it, even if its tile is dropped later.
 Note that c >= h whenever S > 0, because S <= N.
 
 Gain
@@ -132,7 +133,7 @@ The new gain is::
         high = min(GAIN_MAX, floor(G(prev) * STEP_UP / 4096))
         G    = min(max(raw, low), high)
 
-When low is above high, high wins. A ratio of two small counts is no estimate,
+When low is above high, high wins. The gain of gate 0 is not clamped. A ratio of two small counts is no estimate,
 so a dark overlap keeps the previous gain instead of sending it to a clamp.
 Every bin of the job is then scaled::
 
@@ -182,11 +183,14 @@ returns.
    a candidate that lies less than SEPARATION bins above it
    (``i - T.i < SEPARATION``) only if the candidate's f is larger, and such a
    candidate is otherwise dropped. A candidate further away closes T and opens
-   a new one. This removes the double peak that a target can leave at a seam.
+   a new one. After a replacement the distance is measured from the new T, and
+   a candidate with the same f as T is dropped. This removes the double peak
+   that a target can leave at a seam.
 6. Top three. Of the closed targets the three with the largest f are kept, and
    a later target replaces the weakest kept one only if its f is strictly
-   larger (so ties keep the nearer target). The kept targets are reported in
-   rising i, with return index 0, 1 and 2.
+   larger (so ties keep the nearer target). Where the weakest kept targets
+   tie, the farther one is displaced. The kept targets are reported in rising
+   i, with return index 0, 1 and 2.
 7. Interpolation. For a kept target at i, with fl = f(i - 1), fc = f(i) and
    fr = f(i + 1)::
 
@@ -194,8 +198,9 @@ returns.
        d   = floor(8 * |fr - fl| / den), negated when fr < fl
        r   = 16 * i + 8 + d
 
-   d lies between -8 and 8, so r is the return's range in sixteenths of a bin
-   from the start of gate 0.
+   d lies between -7 and 8, because fc > fl, so r is the return's range in
+   sixteenths of a bin from the start of gate 0. A pulse centred on one bin
+   reads as the start of that bin.
 
 Return beats
 ^^^^^^^^^^^^
@@ -232,10 +237,10 @@ packer always places a return at the right pixels (see Framing errors).
 Example
 ^^^^^^^
 
-With N = 1,000, weights 8, 16, 32 and 64, a flat ambient of 20 counts per raw
+With N = 1,000, weights 8, 16, 32 and 64, a flat ambient of 2 counts per raw
 bin and one target of 200 counts in gate 4, bin 8, the target lands at
 stitched bin 200. Its raw bin is corrected by about N / S, where S is 1,000
-minus the 160 ambient counts before it, so c = floor(200 * 1000 / 840) = 238
+minus the 16 ambient counts before it, so c = floor(200 * 1000 / 984) = 203
 before the efficiency factor. After ambient subtraction the filter sees a single
 bin, so f(199) and f(200) are both 64 times its height. Bin 199 is the candidate
 (f(200) is not larger than f(199)), fl is 32 and fr is 64 times the height, so
