@@ -302,7 +302,8 @@ Waits and errors
      - none
      - always
 
-An access that ends with PSLVERR has no effect. The core is seen as in reset
+An access that ends with PSLVERR has no effect, except a FACTOR write that a
+core reset cuts short after the SRAM was written. The core is seen as in reset
 from the first pclk edge after core_rst_n falls until STATUS.CORE_UP reads 1.
 
 Where requests meet
