@@ -1,11 +1,12 @@
 // Peak engine
 //
 // The engine searches each stitched histogram of a finished tile buffer for up to three returns and sends one beat
-// per return. Every pixel is read twice, first for its ambient level and then at one word per four cycles for the
-// symmetric filter, with the next pixel's ambient reads in the free slots, so pixels follow every 100 cycles.
+// per return. Every pixel is read for its ambient level and then twice more per word for the symmetric filter, half a
+// word each time, with the next pixel's ambient reads in the odd slots, so pixels follow every 100 cycles.
 // Candidates pass the separation rule into a top-three list, and the kept targets are interpolated by a serial
-// divider while the next pixel is filtered. Each pixel reserves three places in the output queue before its filter
-// pass, so back-pressure stops the engine at a pixel boundary and no beat is ever dropped.
+// divider while the next pixel is filtered. A pixel's three places at the output are reserved at the end of its
+// filter pass and its targets wait until they are, so back-pressure stops the engine at a pixel boundary and no beat
+// is ever dropped.
 
 module rgs_peak
   import rgs_pkg::*;
@@ -34,9 +35,9 @@ module rgs_peak
   localparam int GROUPS = 100;
   localparam int PIXEL_RESERVE = 3;
 
-  // Eight places hold the previous pixel's reservation, the newest beat and the next pixel's reservation, so a pixel
-  // never waits while ret_ready is high.
-  localparam int QUEUE_DEPTH = 8;
+  // The places are three queue entries and the port. The previous pixel's last beat waits in the queue until the
+  // next beat, so one place may still be taken when a pixel reserves.
+  localparam int PLACES = 4;
 
   // The filter pass of pixel 0 starts three cycles after its last ambient read, when the ambient level is known.
   localparam int PREPASS_LENGTH = PIXEL_WORDS + 2;
@@ -47,6 +48,7 @@ module rgs_peak
     logic       buffer;
     logic [2:0] pixel;
     logic [4:0] block;
+    logic       half;
   } read_tag_t;
 
   typedef struct packed {
@@ -112,13 +114,18 @@ module rgs_peak
     end
 
   // Read schedule
+  // Filter reads take the even slots and the next pixel's ambient reads the odd ones. Pixel p reserves its places in
+  // slot 0 of pixel p + 1. Pixel 7 reserves as soon as there is room after its last read, while the next tile may
+  // already run its ambient pass, and that tile's pixel 0 waits for it.
   logic       prepass;
+  logic       tail_pending;
   logic       tile_buffer;
   logic [2:0] pixel;
   logic [6:0] slot;
   logic [4:0] ambient_count;
-  logic [3:0] outstanding;
+  logic [2:0] outstanding;
   logic       credit_ok;
+  logic       slot_hold;
   logic       advance;
   logic       reserve;
   logic       filter_slot;
@@ -128,13 +135,14 @@ module rgs_peak
   logic [7:0] filter_word;
   logic [7:0] ambient_word;
 
-  assign credit_ok = outstanding <= 4'(QUEUE_DEPTH - PIXEL_RESERVE);
-  assign advance = busy && (prepass || slot != 7'd0 || credit_ok);
-  assign reserve = advance && !prepass && slot == 7'd0;
-  assign filter_slot = advance && !prepass && slot[1:0] == 2'd0;
+  assign credit_ok = outstanding <= 3'(PLACES - PIXEL_RESERVE);
+  assign slot_hold = !prepass && slot == 7'd0 && (pixel == 3'd0 ? tail_pending : !credit_ok);
+  assign advance = busy && !slot_hold;
+  assign reserve = (tail_pending && credit_ok) || (advance && !prepass && slot == 7'd0 && pixel != 3'd0);
+  assign filter_slot = advance && !prepass && !slot[0];
   assign ambient_slot = advance && ambient_count < 5'(PIXEL_WORDS) &&
-                        (prepass || (slot[1:0] != 2'd0 && pixel != 3'd7));
-  assign final_slot = pixel == 3'd7 && slot == 7'(GROUPS - 4);
+                        (prepass || (slot[0] && pixel != 3'd7));
+  assign final_slot = pixel == 3'd7 && slot == 7'(GROUPS - 2);
   assign ambient_pixel = prepass ? 3'd0 : pixel + 3'd1;
   assign filter_word = 8'(pixel) * 8'(PIXEL_WORDS) + 8'(slot[6:2]);
   assign ambient_word = 8'(ambient_pixel) * 8'(PIXEL_WORDS) + 8'(ambient_count);
@@ -155,7 +163,7 @@ module rgs_peak
       slot <= '0;
       ambient_count <= '0;
     end else if (advance) begin
-      if (reserve)
+      if (!prepass && slot == 7'd0)
         ambient_count <= '0;
       else if (ambient_slot)
         ambient_count <= ambient_count + 5'd1;
@@ -177,9 +185,20 @@ module rgs_peak
       end
     end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      tail_pending <= 1'b0;
+    else if (advance && final_slot)
+      tail_pending <= 1'b1;
+    else if (credit_ok)
+      tail_pending <= 1'b0;
+
   // Read port
+  // The merge registers the request, the bank is read in the next cycle and the capture flops take the word in the
+  // cycle after, so read_data belongs to the tag three cycles behind the request.
   read_tag_t issued_tag;
   read_tag_t flight_tag;
+  read_tag_t landing_tag;
   read_tag_t arrival_tag;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -189,6 +208,7 @@ module rgs_peak
       read_word <= '0;
       issued_tag <= '0;
       flight_tag <= '0;
+      landing_tag <= '0;
       arrival_tag <= '0;
     end else begin
       read_enable <= filter_slot || ambient_slot;
@@ -200,23 +220,18 @@ module rgs_peak
       issued_tag.buffer <= tile_buffer;
       issued_tag.pixel <= filter_slot ? pixel : ambient_pixel;
       issued_tag.block <= filter_slot ? slot[6:2] : ambient_count;
+      issued_tag.half <= slot[1];
       flight_tag <= issued_tag;
-      arrival_tag <= flight_tag;
+      landing_tag <= flight_tag;
+      arrival_tag <= landing_tag;
     end
 
-  // Read data capture
-  // Bank j sits at bits 64j and up, and field f of a bank at 16f and up.
+  // Read data
+  // read_data comes straight from the merges' capture flops and is used in its arrival cycle. Bank j sits at bits
+  // 64j and up, and field f of a bank at 16f and up.
   logic [255:0] data;
-  read_tag_t    data_tag;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      data <= '0;
-      data_tag <= '0;
-    end else begin
-      data <= read_data;
-      data_tag <= arrival_tag;
-    end
+  assign data = read_data;
 
   // Ambient block sums
   logic             ambient_word_valid;
@@ -231,7 +246,7 @@ module rgs_peak
   logic             block_last;
   logic             block_parity;
 
-  assign ambient_word_valid = data_tag.valid && !data_tag.filter;
+  assign ambient_word_valid = arrival_tag.valid && !arrival_tag.filter;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -254,8 +269,8 @@ module rgs_peak
         if (data[16*n +: 16] == NO_DATA)
           field_nodata <= 1'b1;
       field_valid <= ambient_word_valid;
-      field_last <= ambient_word_valid && data_tag.block == 5'(PIXEL_WORDS - 1);
-      field_parity <= data_tag.pixel[0];
+      field_last <= ambient_word_valid && arrival_tag.block == 5'(PIXEL_WORDS - 1);
+      field_parity <= arrival_tag.pixel[0];
 
       block_sum <= 20'(field_sum[0]) + 20'(field_sum[1]) + 20'(field_sum[2]) + 20'(field_sum[3]);
       block_nodata <= field_nodata;
@@ -295,46 +310,43 @@ module rgs_peak
       end
     end
 
-  // Filter word into four-bin groups
-  logic [191:0] hold;
-  logic [1:0]   hold_left;
-  logic [6:0]   hold_group;
-  logic [2:0]   hold_pixel;
-  logic         hold_buffer;
-  logic         filter_arrival;
-  logic [63:0]  group_bins;
-  group_tag_t   group_tag;
+  // Half word into two four-bin groups
+  logic [63:0] hold;
+  logic        hold_valid;
+  logic [6:0]  hold_group;
+  logic [2:0]  hold_pixel;
+  logic        hold_buffer;
+  logic        filter_arrival;
+  logic [63:0] group_bins;
+  group_tag_t  group_tag;
 
-  assign filter_arrival = data_tag.valid && data_tag.filter;
+  assign filter_arrival = arrival_tag.valid && arrival_tag.filter;
 
   always_comb begin
     for (int j = 0; j < 4; j++)
-      group_bins[16*j +: 16] = filter_arrival ? data[64*j +: 16] : hold[16*j +: 16];
-    group_tag.valid = filter_arrival || hold_left != 2'd0;
-    group_tag.buffer = filter_arrival ? data_tag.buffer : hold_buffer;
-    group_tag.pixel = filter_arrival ? data_tag.pixel : hold_pixel;
-    group_tag.group = filter_arrival ? {data_tag.block, 2'd0} : hold_group;
+      group_bins[16*j +: 16] = filter_arrival ? data[64*j + 32*arrival_tag.half +: 16] : hold[16*j +: 16];
+    group_tag.valid = filter_arrival || hold_valid;
+    group_tag.buffer = filter_arrival ? arrival_tag.buffer : hold_buffer;
+    group_tag.pixel = filter_arrival ? arrival_tag.pixel : hold_pixel;
+    group_tag.group = filter_arrival ? {arrival_tag.block, arrival_tag.half, 1'b0} : hold_group;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hold <= '0;
-      hold_left <= '0;
+      hold_valid <= 1'b0;
       hold_group <= '0;
       hold_pixel <= '0;
       hold_buffer <= 1'b0;
-    end else if (filter_arrival) begin
-      for (int f = 1; f < 4; f++)
+    end else begin
+      hold_valid <= filter_arrival;
+      if (filter_arrival) begin
         for (int j = 0; j < 4; j++)
-          hold[64*(f-1) + 16*j +: 16] <= data[64*j + 16*f +: 16];
-      hold_left <= 2'd3;
-      hold_group <= {data_tag.block, 2'd1};
-      hold_pixel <= data_tag.pixel;
-      hold_buffer <= data_tag.buffer;
-    end else if (hold_left != 2'd0) begin
-      hold <= {64'd0, hold[191:64]};
-      hold_left <= hold_left - 2'd1;
-      hold_group <= hold_group + 7'd1;
+          hold[16*j +: 16] <= data[64*j + 32*arrival_tag.half + 16 +: 16];
+        hold_group <= {arrival_tag.block, arrival_tag.half, 1'b1};
+        hold_pixel <= arrival_tag.pixel;
+        hold_buffer <= arrival_tag.buffer;
+      end
     end
 
   // Ambient subtraction
@@ -396,27 +408,58 @@ module rgs_peak
       pair_tag <= centre_tag;
     end
 
-  // Weight products
-  // Each 17x8 product is split by weight nibble, so the multiply spans this stage and the sum below.
-  logic [31:0]       weight;
-  logic [15:0][20:0] product_low;
-  logic [15:0][20:0] product_high;
-  group_tag_t        product_tag;
+  // Weighted half sums
+  // Each bit of a tap pair selects 0, w0, w1 or w0 + w1 (and likewise w2 and w3), so an output sums 34 rows of nine
+  // bits instead of 16 full products. The two halves are added in the next stage.
+  logic [31:0]      weight;
+  logic [8:0]       weight_low_sum;
+  logic [8:0]       weight_high_sum;
+  logic [3:0][25:0] low_next;
+  logic [3:0][25:0] high_next;
+  logic [3:0][25:0] low_half;
+  logic [3:0][25:0] high_half;
+  group_tag_t       half_tag;
+
+  function automatic logic [8:0] weight_row(logic [1:0] bits, logic [7:0] first, logic [7:0] second,
+                                           logic [8:0] both);
+    case (bits)
+      2'd1: return 9'(first);
+      2'd2: return 9'(second);
+      2'd3: return both;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0][16:0] taps;
+      for (int t = 0; t < 4; t++)
+        taps[t] = pair[4*k+t];
+      low_next[k] = '0;
+      high_next[k] = '0;
+      for (int b = 0; b < 17; b++) begin
+        low_next[k] = low_next[k] + (26'(weight_row({taps[1][b], taps[0][b]}, weight[7:0], weight[15:8],
+                                                    weight_low_sum)) << b);
+        high_next[k] = high_next[k] + (26'(weight_row({taps[3][b], taps[2][b]}, weight[23:16], weight[31:24],
+                                                      weight_high_sum)) << b);
+      end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       weight <= '0;
-      product_low <= '0;
-      product_high <= '0;
-      product_tag <= '0;
+      weight_low_sum <= '0;
+      weight_high_sum <= '0;
+      low_half <= '0;
+      high_half <= '0;
+      half_tag <= '0;
     end else begin
       weight <= copy[centre_tag.buffer].filter;
-      for (int k = 0; k < 4; k++)
-        for (int t = 0; t < 4; t++) begin
-          product_low[4*k+t] <= 21'(pair[4*k+t]) * 21'(weight[8*t +: 4]);
-          product_high[4*k+t] <= 21'(pair[4*k+t]) * 21'(weight[8*t+4 +: 4]);
-        end
-      product_tag <= pair_tag;
+      weight_low_sum <= 9'(copy[centre_tag.buffer].filter[7:0]) + 9'(copy[centre_tag.buffer].filter[15:8]);
+      weight_high_sum <= 9'(copy[centre_tag.buffer].filter[23:16]) + 9'(copy[centre_tag.buffer].filter[31:24]);
+      low_half <= low_next;
+      high_half <= high_next;
+      half_tag <= pair_tag;
     end
 
   // Filter output
@@ -428,11 +471,8 @@ module rgs_peak
   group_tag_t       level_centre_tag;
 
   always_comb
-    for (int k = 0; k < 4; k++) begin
-      level_sum[k] = '0;
-      for (int t = 0; t < 4; t++)
-        level_sum[k] = level_sum[k] + 27'(product_low[4*k+t]) + {2'd0, product_high[4*k+t], 4'd0};
-    end
+    for (int k = 0; k < 4; k++)
+      level_sum[k] = 27'(low_half[k]) + 27'(high_half[k]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -443,7 +483,7 @@ module rgs_peak
       level_centre_tag <= '0;
     end else begin
       level_right <= level_sum;
-      level_right_tag <= product_tag;
+      level_right_tag <= half_tag;
       level_centre <= level_right;
       level_centre_tag <= level_right_tag;
       level_left <= level_centre[3];
@@ -635,6 +675,8 @@ module rgs_peak
   end
 
   // Kept targets of the finished pixel
+  // A pixel's targets wait here until its places are reserved, which the read schedule does before the next pixel's
+  // targets can arrive. ahead marks a reservation made before the targets, behind targets that came first.
   target_t [2:0] result;
   logic [2:0]    result_left;
   logic [2:0]    result_pixel;
@@ -645,15 +687,36 @@ module rgs_peak
   logic          tile_has_return;
   logic [1:0]    result_count;
   logic [1:0]    unused;
+  logic          ahead;
+  logic          behind;
+  logic          granted;
 
-  // Credits a pixel did not use are returned in the cycle after its targets arrive, one of them kept for the
-  // empty beat of a tile without returns.
+  assign granted = !behind;
+
+  // Credits a pixel did not use are returned once its targets are granted, one of them kept for the empty beat of a
+  // tile without returns.
   always_comb begin
     result_count = 2'(result[0].valid) + 2'(result[1].valid) + 2'(result[2].valid);
     unused = 2'd0;
-    if (result_fresh)
+    if (result_fresh && granted)
       unused = result_pixel == 3'd7 && !tile_has_return && result_count == 2'd0 ? 2'd2 : 2'd3 - result_count;
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ahead <= 1'b0;
+      behind <= 1'b0;
+    end else if (reserve && !closed_final) begin
+      if (behind)
+        behind <= 1'b0;
+      else
+        ahead <= 1'b1;
+    end else if (closed_final && !reserve) begin
+      if (ahead)
+        ahead <= 1'b0;
+      else
+        behind <= 1'b1;
+    end
 
   // Interpolation setup
   logic [2:0]  take;
@@ -663,8 +726,7 @@ module rgs_peak
   logic [27:0] setup_denominator;
   logic [27:0] setup_numerator;
   logic        setup_negative;
-  logic [8:0]  setup_bin;
-  logic [26:0] setup_amplitude;
+  logic [2:0]  setup_take;
   logic [1:0]  setup_index;
   logic        setup_free;
   logic        divide_free;
@@ -673,7 +735,7 @@ module rgs_peak
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      take[e] = result_left[e];
+      take[e] = result_left[e] && granted;
       for (int o = 0; o < 3; o++)
         if (o != e && result_left[o] && result[o].bin < result[e].bin)
           take[e] = 1'b0;
@@ -710,11 +772,15 @@ module rgs_peak
       // The buffer is released once the last pixel's targets are kept rather than at its last read, because its
       // settings copy is used until then and a start for the buffer may follow the release at once.
       release_valid <= closed_final && closed_pixel == 3'd7;
-      result_fresh <= closed_final;
-      if (result_fresh)
-        tile_has_return <= result_pixel != 3'd7 && (tile_has_return || result_count != 2'd0);
       if (closed_final && closed_pixel == 3'd7)
         release_buffer <= closed_buffer;
+
+      if (closed_final)
+        result_fresh <= 1'b1;
+      else if (granted)
+        result_fresh <= 1'b0;
+      if (result_fresh && granted)
+        tile_has_return <= result_pixel != 3'd7 && (tile_has_return || result_count != 2'd0);
 
       if (closed_final) begin
         result <= merged;
@@ -723,7 +789,7 @@ module rgs_peak
         result_tile <= copy[closed_buffer].tile;
         result_index <= '0;
         marker_pending <= closed_pixel == 3'd7;
-      end else if (setup_free) begin
+      end else if (setup_free && granted) begin
         if (chosen.valid) begin
           result_left <= result_left & ~take;
           result_index <= result_index + 2'd1;
@@ -740,22 +806,21 @@ module rgs_peak
       setup_denominator <= '0;
       setup_numerator <= '0;
       setup_negative <= 1'b0;
-      setup_bin <= '0;
-      setup_amplitude <= '0;
+      setup_take <= '0;
       setup_index <= '0;
     end else if (setup_free) begin
-      setup_valid <= !closed_final && (chosen.valid || marker_pending);
+      setup_valid <= !closed_final && granted && (chosen.valid || marker_pending);
       setup_marker <= !chosen.valid;
       setup_denominator <= {chosen.centre, 1'b0} - 28'(chosen.left) - 28'(chosen.right);
       setup_numerator <= spread[27] ? spread_negated : spread;
       setup_negative <= spread[27];
-      setup_bin <= chosen.bin;
-      setup_amplitude <= chosen.centre;
+      setup_take <= take;
       setup_index <= result_index;
     end
 
   // Serial divider
   // d = floor(8 |fr - fl| / den) with |fr - fl| <= den, so the first step decides d = 8 and three more give the rest.
+  // The target's bin and amplitude are read from its result entry, which stays until the next pixel's targets.
   logic        divide_valid;
   logic        divide_marker;
   logic [1:0]  divide_steps;
@@ -763,11 +828,11 @@ module rgs_peak
   logic [27:0] denominator;
   logic [3:0]  quotient;
   logic        divide_negative;
-  logic [8:0]  divide_bin;
-  logic [26:0] divide_amplitude;
+  logic [2:0]  divide_take;
   logic [1:0]  divide_index;
   logic        divide_done;
   logic [28:0] trial;
+  target_t     divided;
 
   assign divide_done = divide_valid && divide_steps == 2'd0;
   assign divide_free = !divide_valid || divide_done;
@@ -783,8 +848,7 @@ module rgs_peak
       denominator <= '0;
       quotient <= '0;
       divide_negative <= 1'b0;
-      divide_bin <= '0;
-      divide_amplitude <= '0;
+      divide_take <= '0;
       divide_index <= '0;
     end else if (divide_free) begin
       divide_valid <= setup_valid;
@@ -799,8 +863,7 @@ module rgs_peak
       end
       denominator <= setup_denominator;
       divide_negative <= setup_negative;
-      divide_bin <= setup_bin;
-      divide_amplitude <= setup_amplitude;
+      divide_take <= setup_take;
       divide_index <= setup_index;
     end else begin
       divide_steps <= divide_steps - 2'd1;
@@ -813,14 +876,17 @@ module rgs_peak
       end
     end
 
+  always_comb begin
+    divided = '0;
+    for (int e = 0; e < 3; e++)
+      if (divide_take[e])
+        divided = divided | result[e];
+  end
+
   // Return beat
-  logic [4:0]  offset;
-  beat_t       finished;
-  beat_t       newest;
-  logic        newest_valid;
-  logic        push;
-  beat_t       push_beat;
-  logic        push_last;
+  logic [4:0] offset;
+  beat_t      finished;
+  beat_t      empty_beat;
 
   assign offset = divide_negative ? 5'd8 - 5'(quotient) : 5'd8 + 5'(quotient);
 
@@ -829,85 +895,91 @@ module rgs_peak
     finished.tile = result_tile;
     finished.pixel = result_pixel;
     finished.index = divide_index;
-    finished.range = {divide_bin, 4'd0} + 13'(offset);
-    finished.amplitude = divide_amplitude;
+    finished.range = {divided.bin, 4'd0} + 13'(offset);
+    finished.amplitude = divided.centre;
 
-    push = divide_done && (newest_valid || divide_marker);
-    push_last = divide_marker;
-    push_beat = newest;
-    if (!newest_valid) begin
-      push_beat = '0;
-      push_beat.empty = 1'b1;
-      push_beat.tile = result_tile;
-    end
+    empty_beat = '0;
+    empty_beat.empty = 1'b1;
+    empty_beat.tile = result_tile;
   end
 
-  // The newest beat waits here until the next beat or the tile's end shows whether it is the last.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      newest <= '0;
-      newest_valid <= 1'b0;
-    end else if (divide_done) begin
-      if (divide_marker) begin
-        newest_valid <= 1'b0;
-      end else begin
-        newest <= finished;
-        newest_valid <= 1'b1;
-      end
-    end
-
   // Output queue
-  logic [QUEUE_DEPTH-1:0][62:0] queue;
-  logic [2:0]                   queue_write;
-  logic [2:0]                   queue_read;
-  logic [3:0]                   queue_count;
-  logic                         pop;
-  logic                         skid_valid;
-  logic [62:0]                  skid;
-  logic [62:0]                  head;
+  // The newest beat stays behind the commit pointer until the next beat or the tile's end shows whether it is the
+  // last. With the port that makes four places, and the reservations leave room for every write, so the queue has
+  // no full check.
+  beat_t [2:0]      queue;
+  logic [2:0]       queue_last;
+  logic [2:0]       queue_write;
+  logic [2:0]       queue_commit;
+  logic [2:0]       queue_read;
+  logic             newest_valid;
+  logic             queue_filled;
+  logic [2:0]       reserved;
+  logic [2:0]       accepted;
+  logic             port_load;
 
-  assign pop = queue_count != 4'd0 && !skid_valid;
-  assign head = queue[queue_read];
+  // Pointers count 0 to 2 and flip their top bit on each wrap.
+  function automatic logic [2:0] next_place(logic [2:0] place);
+    return place[1:0] == 2'd2 ? {!place[2], 2'd0} : place + 3'd1;
+  endfunction
+
+  assign queue_filled = queue_commit != queue_read;
+  assign outstanding = reserved - accepted;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue <= '0;
+      queue_last <= '0;
       queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      outstanding <= '0;
+      queue_commit <= '0;
+      newest_valid <= 1'b0;
+      reserved <= '0;
     end else begin
-      if (push) begin
-        queue[queue_write] <= {push_beat, push_last};
-        queue_write <= queue_write + 3'd1;
+      if (divide_done) begin
+        if (!divide_marker) begin
+          queue[queue_write[1:0]] <= finished;
+          queue_last[queue_write[1:0]] <= 1'b0;
+          queue_write <= next_place(queue_write);
+          newest_valid <= 1'b1;
+          if (newest_valid)
+            queue_commit <= next_place(queue_commit);
+        end else if (newest_valid) begin
+          queue_last[queue_commit[1:0]] <= 1'b1;
+          queue_commit <= next_place(queue_commit);
+          newest_valid <= 1'b0;
+        end else begin
+          queue[queue_write[1:0]] <= empty_beat;
+          queue_last[queue_write[1:0]] <= 1'b1;
+          queue_write <= next_place(queue_write);
+          queue_commit <= next_place(queue_commit);
+        end
       end
-      if (pop)
-        queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + 4'(push) - 4'(pop);
-      outstanding <= outstanding + (reserve ? 4'(PIXEL_RESERVE) : 4'd0) - 4'(unused) - 4'(pop);
+      reserved <= reserved + (reserve ? 3'(PIXEL_RESERVE) : 3'd0) - 3'(unused);
     end
 
   // Return port
-  // ret_ready only steers the port and skid registers, so its late arrival meets nothing but their enables.
+  // ret_ready only enables the port, the read pointer and the accepted count, so its late arrival meets nothing else.
+  assign port_load = !ret_valid || ret_ready;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ret_valid <= 1'b0;
       ret_data <= '0;
       ret_last <= 1'b0;
-      skid_valid <= 1'b0;
-      skid <= '0;
-    end else begin
-      if (!ret_valid || ret_ready) begin
-        ret_valid <= skid_valid || pop;
-        if (skid_valid)
-          {ret_data[63], ret_data[60:0], ret_last} <= skid;
-        else if (pop)
-          {ret_data[63], ret_data[60:0], ret_last} <= head;
-        skid_valid <= 1'b0;
-      end else if (pop) begin
-        skid <= head;
-        skid_valid <= 1'b1;
+      queue_read <= '0;
+    end else if (port_load) begin
+      ret_valid <= queue_filled;
+      if (queue_filled) begin
+        {ret_data[63], ret_data[60:0]} <= queue[queue_read[1:0]];
+        ret_last <= queue_last[queue_read[1:0]];
+        queue_read <= next_place(queue_read);
       end
     end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      accepted <= '0;
+    else if (ret_valid && ret_ready)
+      accepted <= accepted + 3'd1;
 
 endmodule
