@@ -1,0 +1,84 @@
+# rgs block flow: synthesis to placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/rgs
+DESIGN ?= designs/rgs.json
+THREADS ?= 8
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
+SDC := constraints/rgs_func.sdc constraints/rgs_shift.sdc constraints/rgs_capture.sdc constraints/rgs_scan.sdc
+
+export RGS_BUILD := $(BUILD)
+export RGS_RTL_FILES := $(RTL_FILES)
+export RGS_RTL_INCLUDES := $(RTL_INCLUDES)
+export TMPDIR := /tmp
+
+YOSYS := yosys -q -l
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: all synth floorplan scan pdn place check check-bad ci clean FORCE
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+# A stage runs again when the content of its inputs changes. Each one's
+# .inputs file holds a hash of them and is rewritten only when that changes.
+define inputs
+	@mkdir -p $(BUILD)/logs
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.inputs: FORCE
+	$(call inputs,$(DESIGN) $(RTL_FILES) flow/config.tcl flow/synth.tcl)
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(YOSYS) $(BUILD)/logs/synth.log -c flow/synth.tcl
+	@cat $(BUILD)/reports/synth_units.txt
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
+	$(call inputs,$(BUILD)/synth.v $(SDC) flow/config.tcl flow/floorplan.tcl)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log > /dev/null
+
+$(BUILD)/scan.inputs: $(BUILD)/floorplan.odb FORCE
+	$(call inputs,$(BUILD)/floorplan.odb $(SDC) flow/config.tcl flow/scan.tcl)
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/scan.log > /dev/null
+
+$(BUILD)/pdn.inputs: $(BUILD)/scan.odb FORCE
+	$(call inputs,$(BUILD)/scan.odb flow/config.tcl flow/pdn.tcl)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log > /dev/null
+
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
+	$(call inputs,$(BUILD)/pdn.odb $(SDC) flow/config.tcl flow/stitch.tcl flow/place.tcl)
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log > /dev/null
+	@cat $(BUILD)/reports/place_summary.txt $(BUILD)/reports/place_utilization.txt
+
+check: $(BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|FLAG)|check_floorplan'
+
+# The check must reject a bank turned the wrong way
+check-bad: $(BUILD)/place.odb
+	$(OPENROAD) tests/cases/check_floorplan_rotated_macro.tcl > $(BUILD)/logs/check_bad.log 2>&1
+	@if RGS_CHECK_DB=$(BUILD)/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "check-bad: the rotated bank passed the check"; exit 1; fi
+	@grep -q '^FAIL  orientation' $(BUILD)/logs/check_bad.log || { echo "check-bad: no orientation failure"; exit 1; }
+	@grep '^FAIL' $(BUILD)/logs/check_bad.log
+	@echo "check-bad: rejected as expected"
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,104 @@
+# Placement: global placement, scan stitching, repair and legalization
+source flow/config.tcl
+read_corners
+read_db $build/pdn.odb
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Ports get their own buffers at the edge
+buffer_ports
+
+# Global placement
+# The target density stays near 60% so that the bank channels keep room for
+# the capture flops and the hold cells that come after the clock tree. A
+# netlist too large for that gets five points above its own utilization.
+lassign [cell_and_row_area $block] cell_area row_area
+set density [expr {max(0.60, $cell_area / $row_area + 0.05)}]
+puts [format "global placement density %.2f" $density]
+global_placement -timing_driven -density $density
+write_db $build/place_global.odb
+
+# Scan chains
+source flow/stitch.tcl
+stitch_chains $block $reports/place_chains.txt
+puts [exec cat $reports/place_chains.txt]
+
+# Repair at the slow corner
+# Legalization moves cells far at this density, so the parasitics are
+# estimated again before each repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/place_timing.txt
+tee -file $reports/place_summary.txt {report_worst_slack -max -digits 3}
+tee -file $reports/place_summary.txt -append {report_tns -digits 3}
+tee -file $reports/place_summary.txt -append {report_worst_slack -min -digits 3}
+
+proc unit_of {name} {
+  set dot [string first . $name]
+  if {$dot <= 0} {
+    return "(top)"
+  }
+  return [string map {\\ {}} [string range $name 0 [expr {$dot - 1}]]]
+}
+
+# Worst paths by start, end, depth and unit
+set worst {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set depth 0
+  foreach point [lrange [get_property $path_end points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+      incr depth
+    }
+  }
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  lappend worst [list [get_property $path_end slack] $depth $start $end]
+}
+set file [open $reports/place_paths.txt w]
+puts $file [format "%8s %5s  %-12s %-12s  %s" slack depth from to "startpoint -> endpoint"]
+foreach path [lrange [lsort -real -index 0 $worst] 0 19] {
+  lassign $path slack depth start end
+  puts $file [format "%8.3f %5d  %-12s %-12s  %s -> %s" $slack $depth [unit_of $start] [unit_of $end] $start $end]
+}
+close $file
+
+# Utilization: standard cells over the rows left once macros and halos are out
+lassign [cell_and_row_area $block] cell_area row_area
+set unit_area {}
+set unit_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set unit [unit_of [$inst getName]]
+  dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0) + [$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
+  dict incr unit_cells $unit
+}
+set file [open $reports/place_utilization.txt w]
+puts $file [format "standard cell area %.0f um2, row area %.0f um2, utilization %.1f%%" $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+puts $file ""
+puts $file [format "%-16s %8s %12s" unit cells "area (um2)"]
+foreach unit [lsort -dictionary [dict keys $unit_cells]] {
+  puts $file [format "%-16s %8d %12.0f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+}
+close $file
+puts [exec cat $reports/place_utilization.txt]
+
+# Checks
+check_placement -verbose
+check_constraints place
+check_supplies place
+
+write_db $build/place.odb
