@@ -10,14 +10,15 @@ read_constraints constraints/rgs_func.sdc
 remove_buffers
 
 # Outline
-# The die is 3:2 and the core keeps a 15 um margin for pins and grid. Rows are
-# 3.78 um, so 362 rows give a core 1368.36 um tall.
-set die_width 2100.0
-set die_height 1400.0
+# The die is 3:2 and the core keeps a 15 um margin for pins and grid. The
+# size comes from the measured cell area at 52% (Floorplan, Outline and rows).
+# Rows are 3.78 um, so 425 rows give a core 1606.5 um tall.
+set die_width 2460.0
+set die_height 1640.0
 set core_left 15.36
 set core_bottom 15.12
 set core_right [expr {$die_width - $core_left}]
-set core_top [expr {$core_bottom + 362 * 3.78}]
+set core_top [expr {$core_bottom + 425 * 3.78}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] -site CoreSite
 
@@ -58,7 +59,7 @@ set coefficient_height 64.36
 # back, and lane 0 is at the top.
 set channel_height 90.72
 set back_gap 11.34
-set east_strip 270.0
+set east_strip 540.0
 set column_left [expr {$core_right - $east_strip - $bank_width}]
 set column_height [expr {8 * $bank_height + 4 * $channel_height + 3 * $back_gap}]
 set column_top [expr {$core_top - ($core_top - $core_bottom - $column_height) / 2}]

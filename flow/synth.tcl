@@ -29,13 +29,14 @@ yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $std_lib {*}$dont_use_args
 opt
 
-# ABC's area script maps for delay and gives the faster netlist on this kit
+# Delay-oriented mapping without ABC's own buffering and sizing, which added
+# 0.22 mm2 here. Placement repair buffers and sizes with real wires instead.
 set abc_constraints $build/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
-set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+set abc_script "+strash;dch;map,-B,0.9;topo"
 abc -script $abc_script -liberty $std_lib {*}$dont_use_args -constr $abc_constraints -D [expr {int($clock_core_period * 1000)}]
 
 setundef -zero

@@ -21,15 +21,22 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rgs_func.sdc"]
+sdc = ["constraints/rgs_func.sdc", "constraints/rgs_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rgs_shift.sdc"]
+sdc = ["constraints/rgs_shift.sdc", "constraints/rgs_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/rgs_capture.sdc"]
+sdc = ["constraints/rgs_capture.sdc", "constraints/rgs_scan.sdc"]
+
+# Scan ports carry no data in functional mode and get the histogram ports' 3.0 ns there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

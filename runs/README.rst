@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the slow
+corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% derates
+and the specification's uncertainty. Area is standard-cell area with scan and
+repair, no fill, and utilization is that area over the rows left once the
+macros and their halos are taken out. A dash means the stage was not reached.
+Runs marked as experiments used a scratch copy of the flow with one setting
+changed, as their record says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - P1
+     - RTL before the peak rework, flow scripts before their first commit
+     - placement
+     - -0.525
+     - -11.554
+     - -0.662
+     - \-
+     - \-
+     - 1,531,762
+     - 89.2%
+   * - P2
+     - 2239f87, flow scripts before their first commit
+     - placement
+     - -0.019
+     - -0.019
+     - -0.642
+     - \-
+     - \-
+     - 1,425,122
+     - 83.0%
+   * - E1
+     - 2239f87, experiment: ABC default script with a delay target
+     - placement
+     - -4.514
+     - -878.284
+     - -0.655
+     - \-
+     - \-
+     - 1,406,906
+     - 81.9%
+   * - E2
+     - 2239f87, experiment: ABC mapping without its buffering and sizing
+     - placement
+     - -0.018
+     - -0.018
+     - -0.663
+     - \-
+     - \-
+     - 1,413,913
+     - 82.3%
+   * - P3
+     - 2239f87, flow of the commit that adds this row
+     - placement
+     - +0.020
+     - 0.000
+     - -0.547
+     - \-
+     - \-
+     - 1,444,598
+     - 51.7%
+
+Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
+``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
+area). Hold is repaired after the clock tree, which these runs do not reach.
