@@ -225,7 +225,7 @@ PSLVERR and reads 0.
    * - 0x024
      - THRESHOLD
      - read and write
-     - 0x0000_2000
+     - 0x0000_8000
      - 26:0 least filter output of a candidate
    * - 0x028
      - SEPARATION
