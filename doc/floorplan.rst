@@ -1,7 +1,7 @@
 Range-gate stitcher: floorplan
 ==============================
 
-The block is a 2,100 x 1,400 um rectangle (3:2) with twelve SRAMs. Data enters
+The block is a 2,460 x 1,640 um rectangle (3:2) with twelve SRAMs. Data enters
 on the west edge, flows east through the correction lanes and the four bank
 channels, and leaves on the east edge. The floorplan is built by
 ``flow/floorplan.tcl``, which finds every macro by its master and instance
@@ -12,8 +12,8 @@ Outline and rows
 
 The core keeps a margin of 15.36 um on the west and east sides and 15.12 um at
 the bottom, which leaves room for the pins and for the supply straps to turn
-at the edge. Rows are 3.78 um tall and sites 0.48 um wide. We use 362 rows,
-so the core is 2,069.28 x 1,368.36 um. Rows are cut 5 um around every macro
+at the edge. Rows are 3.78 um tall and sites 0.48 um wide. We use 425 rows,
+so the core is 2,429.28 x 1,606.50 um. Rows are cut 5 um around every macro
 (the halo), so a cell can sit within 5 um of an SRAM pin.
 
 The core height is set by the bank column, described below:
@@ -37,15 +37,19 @@ The core height is set by the bank column, described below:
      -
      - 1,347.14
 
-This leaves 10.6 um between the column and the core edge at the top and at the
-bottom. The width follows from the 3:2 outline, and it gives the west region
-and the east strip the widths derived below.
+This leaves 129.7 um between the column and the core edge at the top and at the
+bottom. The outline was first drawn at 2,100 x 1,400 um, which the column
+alone set, for a block of 31,000 cells. The placed design holds 1.44 mm2 of
+cells (run P3 in runs/), so the rows must cover about 2.79 mm2 for 52%, and
+the macros with their halos take 1.11 mm2 more. That gives 3.90 mm2 of core
+and the 2,460 x 1,640 um die. The width follows from the 3:2 outline, and it
+gives the west region and the east strip the widths derived below.
 
 Utilization is the standard cell area (scan flops, tree and repair buffers
 included, no fill) over the area of the rows that remain once the macros and
-their halos are taken out. With this outline the rows cover 1,717,464 um2. The
-specification's 52% for the base netlist is therefore about 893,000 um2 of
-cells, and the final drop's 56% about 962,000 um2.
+their halos are taken out. With this outline the rows cover 2,791,587 um2. The
+specification's 52% for the base netlist is therefore about 1,451,600 um2 of
+cells, and the final drop's 56% about 1,563,300 um2.
 ``scripts/check_floorplan.tcl`` fails a placed database above 60% and flags
 one below 45%.
 
@@ -107,16 +111,18 @@ channel's west mouth, and the peak engine's read data leaves at its east end.
 West region and east strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The west region is the 1,014.8 um between the core's west edge and the bank
+The west region is the 1,104.8 um between the core's west edge and the bank
 column. The staging SRAMs face each other across the 90.72 um ingest channel
 at mid-height, right behind the histogram pins. The lanes belong east of them,
 each near the west mouth of its channel. The coefficient SRAMs lie along the
-north and south core edges, facing the lanes, and leave 230 um between
+north and south core edges, facing the lanes, and leave 320 um between
 themselves and the column. The APB slave uses that gap on the north side,
 under the APB pins.
 
-The east strip is the 270 um between the column and the core's east edge. It
-holds the peak engine next to the return pins.
+The east strip is the 540 um between the column and the core's east edge. It
+holds the peak engine next to the return pins. The peak engine has 0.44 mm2
+of cells, so at 52% it needs about 0.84 mm2 of rows, and the strip gives
+0.87 mm2.
 
 Pins
 ----

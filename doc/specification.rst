@@ -375,9 +375,12 @@ written whole. Per bank and job this is one read and four writes in sixteen
 cycles.
 
 The peak engine works on the other tile buffer. One read of the same word in
-all four banks gives 16 consecutive stitched bins, so a pixel is read in 25
-cycles. Filtering runs at four bins per cycle, 100 cycles a pixel, and the
-ambient pass of the next pixel is read between the filter's reads.
+all four banks gives 16 consecutive stitched bins, so the ambient pass reads a
+pixel in 25 cycles. Filtering runs at four bins per cycle, 100 cycles a pixel.
+The filter reads each word twice and keeps only the half it needs next, which
+saves a 192-bit holding register, and the next pixel's ambient pass is read in
+the odd cycles between. Read data arrives three cycles after the request,
+straight from the capture flops at the bank pins.
 
 Latency is counted from the clk_core edge that accepts a tile's last beat to
 the edge that accepts its last return, with ret_ready held high.
