@@ -289,8 +289,11 @@ def workload(rng, root):
 
 
 def overlap(rng, root):
-    sets = [registers(threshold=0x1000), registers(shots=0xFFFF, threshold=0x1000)]
-    scenario = Scenario("overlap", factor_words(rng), sets)
+    sets = [registers(threshold=0x1000), registers(shots=0xFFFF, threshold=0x1000),
+            registers(shots=0xFEFF, min_count=0xFFFFF, threshold=0x1000)]
+    factors = factor_words(rng)
+    factors[32 + 7] = (factors[32 + 7] & 0xFFFF) | (0x1000 << 16)
+    scenario = Scenario("overlap", factors, sets)
     seen = set()
 
     def note(counts, set_index):
@@ -389,7 +392,17 @@ def overlap(rng, root):
     note(counts, 0)
     scenario.add_tile(counts, 0)
 
-    # Tile 4: a clean tile after the special cases
+    # Tile 4: an overlap value one bit away from the no-data code. With N = 0xFEFF, S = h = 4095
+    # at gate 1, bin 15 gives c = 0xFEFF, the factor there is 1.0 and MIN_COUNT keeps the gain at 1.0.
+    scenes = [(0.003, [(200.0, 0.3, 1.0)]) for _ in range(model.PIXELS)]
+    counts = lidar_tile(rng, 0xFEFF, scenario.factors, scenes)
+    counts[1][0] = [0xFFF] * 14 + [3854, 0xFFF] + [0] * 48
+    trace = pixel_trace(scenario, counts, 0, 2)[1]
+    require(trace.scaled[1][15] == 0xFEFF, "overlap", "bin 15 of gate 1 is not 0xFEFF")
+    seen.add("value next to the no-data code")
+    scenario.add_tile(counts, 2)
+
+    # Tile 5: a clean tile after the special cases
     scenes = [(0.003, random_targets(rng, 2, photons=(0.15, 0.4))) for _ in range(model.PIXELS)]
     counts = lidar_tile(rng, 1000, scenario.factors, scenes)
     note(counts, 0)
@@ -397,7 +410,8 @@ def overlap(rng, root):
 
     write_scenario(root, scenario)
     wanted = {"negative S", "h = 4095", "all shots in one bin", "old side no data", "new side no data",
-              "A = B = 0", "A = 0", "B = 0", "below MIN_COUNT", "saturated value"}
+              "A = B = 0", "A = 0", "B = 0", "below MIN_COUNT", "saturated value",
+              "value next to the no-data code"}
     require(wanted <= seen, "overlap", "cases not reached: %s" % sorted(wanted - seen))
 
 

@@ -1282,7 +1282,12 @@ module rgs_tb;
     int previous_cursor;
     previous_cursor = cursor;
     ready_hold_low = 1'b1;
-    wait_cycles(length);
+    wait_cycles(length / 2);
+
+    // Factor writes to both coefficient SRAMs while everything is stalled (DR16): each must end within one gate
+    write_ok(FACTOR_ADDRESS + 12'(4 * 0), factor_model[0], 4'b1111, factor_waits);
+    write_ok(FACTOR_ADDRESS + 12'(4 * 32), factor_model[32], 4'b1111, factor_waits);
+    wait_cycles(length / 2);
     if (cursor < beat_count && seen_hist_ready !== 1'b0) begin
       fail($sformatf("hist_ready is still 1 after ret_ready was held low for %0d cycles (%s)", length, where));
     end
