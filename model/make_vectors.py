@@ -290,9 +290,10 @@ def workload(rng, root):
 
 def overlap(rng, root):
     sets = [registers(threshold=0x1000), registers(shots=0xFFFF, threshold=0x1000),
-            registers(shots=0xFEFF, min_count=0xFFFFF, threshold=0x1000)]
+            registers(shots=12438, min_count=0xFFFFF, threshold=0x1000),
+            registers(gain_step=0x1000_0800, min_count=16, threshold=0x1000)]
     factors = factor_words(rng)
-    factors[32 + 7] = (factors[32 + 7] & 0xFFFF) | (0x1000 << 16)
+    factors[32 + 1] = (factors[32 + 1] & 0xFFFF) | (0x1000 << 16)
     scenario = Scenario("overlap", factors, sets)
     seen = set()
 
@@ -392,17 +393,23 @@ def overlap(rng, root):
     note(counts, 0)
     scenario.add_tile(counts, 0)
 
-    # Tile 4: an overlap value one bit away from the no-data code. With N = 0xFEFF, S = h = 4095
-    # at gate 1, bin 15 gives c = 0xFEFF, the factor there is 1.0 and MIN_COUNT keeps the gain at 1.0.
+    # Tile 4: an overlap value one bit away from the no-data code, in field 0 of bank 3. With N = 12,438
+    # and three full bins before it, S = 153 and h = 803 at gate 1, bin 3 give c = 0xFEFF; the factor
+    # there is 1.0 and MIN_COUNT keeps the gain at 1.0.
     scenes = [(0.003, [(200.0, 0.3, 1.0)]) for _ in range(model.PIXELS)]
-    counts = lidar_tile(rng, 0xFEFF, scenario.factors, scenes)
-    counts[1][0] = [0xFFF] * 14 + [3854, 0xFFF] + [0] * 48
+    counts = lidar_tile(rng, 12438, scenario.factors, scenes)
+    counts[1][0] = [0xFFF] * 3 + [803] + [0] * 60
     trace = pixel_trace(scenario, counts, 0, 2)[1]
-    require(trace.scaled[1][15] == 0xFEFF, "overlap", "bin 15 of gate 1 is not 0xFEFF")
+    require(trace.scaled[1][3] == 0xFEFF, "overlap", "bin 3 of gate 1 is not 0xFEFF")
     seen.add("value next to the no-data code")
     scenario.add_tile(counts, 2)
 
-    # Tile 5: a clean tile after the special cases
+    # Tile 5: STEP_UP of 1.0, so every gate whose raw gain rises is held at the gain before it
+    scenes = [(0.004, random_targets(rng, 2, photons=(0.15, 0.4))) for _ in range(model.PIXELS)]
+    counts = lidar_tile(rng, 1000, scenario.factors, scenes, gate_spread=0.4)
+    scenario.add_tile(counts, 3)
+
+    # Tile 6: a clean tile after the special cases
     scenes = [(0.003, random_targets(rng, 2, photons=(0.15, 0.4))) for _ in range(model.PIXELS)]
     counts = lidar_tile(rng, 1000, scenario.factors, scenes)
     note(counts, 0)
