@@ -1,0 +1,56 @@
+Testbench, coverage and mutants
+===============================
+
+The twelve runs of ``tb/rgs_tb.sv`` pass on the RTL in
+``signoff run signoff/rgs.toml --only lock,design,bench``::
+
+    PASS  bench        16 of 16 items passed, 43 s
+    figures: bench_pixel_cycles=128 bench_latency_cycles=1024
+
+Coverage over all runs is 99.7% of lines and 99.0% of branches, with no
+exclusion.
+
+Mutants
+-------
+
+The first mutant run caught 24 of 30 in the whole design (80%, against the
+bar of 26) and 17 of 20 in control logic. Each survivor was read and answered
+with a better test where one could be written:
+
+- ``rgs_merge.sv:215``, bit 8 of the parked word stuck at 1 in the no-data
+  test. No overlap value was ever 0xFEFF. The overlap scenario now builds one
+  in field 0 of bank 3 (N = 12,438, three full bins, then h = 803 at S = 153).
+  A second draw pointed at the same field, which is why the case sits at bin 3
+  of its gate and not at bin 15.
+- ``rgs_gain.sv:72``, the low bit of the upper step limit stuck at 1. No
+  scenario clamped a rising gain at an even limit. The overlap scenario now
+  has a tile with STEP_UP of 1.0 and strongly varying gate gains.
+
+The run after those changes::
+
+    PASS  mutants      2 of 2 items passed, 241 s
+
+Four survivors remain in the whole design and three in control logic, which
+the bars allow. They are weaknesses of the bench, listed here:
+
+- ``rgs_sram_256x64.sv:13``, A_REN of a bank stuck at 1. A read during a write
+  only changes the capture flops of the bank being written, which nothing
+  reads then.
+- ``rgs_sync.sv:13``, the first stage of the status request synchronizer
+  without reset. It only shows as a spurious status transfer in the first
+  cycles after reset, which copies the same status.
+- ``rgs_staging.sv:222``, ingest's write valid stuck at 1 in a write enable.
+  No test was found that reaches it.
+- ``rgs_peak.sv:572``, bit 3 of the open target's bin stuck at 1 in the
+  distance to a second candidate in the same cycle. It needs a dropped
+  candidate and a second one exactly SEPARATION bins from the open target in
+  one group of four bins. No scenario builds that yet.
+- Control: ``rgs_coef.sv:89`` (a read enable that a factor write masks),
+  ``rgs_ingest.sv:189`` (the settings clock gate's enable held on, which
+  reloads the same settings) and ``rgs_staging.sv:275`` (a valid flag without
+  reset).
+
+The merge's forwarding of a write still in flight is never used with the
+present schedule, because the old word of a parked overlap was written by the
+previous gate at least 112 cycles before. Its branches are covered only
+because the flag is cleared on every parked read.
