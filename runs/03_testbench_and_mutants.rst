@@ -52,5 +52,15 @@ the bars allow. They are weaknesses of the bench, listed here:
 
 The merge's forwarding of a write still in flight is never used with the
 present schedule, because the old word of a parked overlap was written by the
-previous gate at least 112 cycles before. Its branches are covered only
-because the flag is cleared on every parked read.
+previous gate at least 112 cycles before. The coverage report lists both of
+its branches as not reached, with the test_mode bypass of the two reset
+synchronizers and one branch of ingest's skid register::
+
+    rtl/rgs.sv:61           rgs         cond_then  assign core_reset_n = test_mode ? ...
+    rtl/rgs.sv:62           rgs         cond_then  assign apb_reset_n = test_mode ? ...
+    rtl/rgs_ingest.sv:75    rgs_ingest  if         end else if (take_port) begin
+    rtl/rgs_merge.sv:194    rgs_merge   if         else if ((old_pending[0] || ...
+    rtl/rgs_merge.sv:199    rgs_merge   cond_then  assign old_word = forward ? ...
+
+The test_mode branches belong to the scan simulation, which is not written
+yet.
