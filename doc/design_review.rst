@@ -7,6 +7,9 @@ hand, the fix that went into the plan or the specification, and the test or
 run that shows it. A finding stays open until that test or run exists and
 passes. DR1 to DR11 come from the first reading, and DR12 to DR17 from a
 second reading of the plan that was done after the specification was written.
+A closed finding's test passes on the RTL of the commit that closed it, in
+``signoff run signoff/rgs.toml --only bench``. DR7 waits for the mutant score
+of the merge, and DR8 for a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,31 +32,31 @@ second reading of the plan that was done after the specification was written.
      - Dark scene. Gate 3's last 16 bins are empty, so A = 0 and G(4) goes to its clamp, a target at stitched bin 270 falls under the threshold and the error carries to every later gate. B = 0 and A = B = 0 are undefined.
      - Below MIN_COUNT in A or B, or with B = 0, the gate keeps G(g-1). G and the step from G(g-1) are clamped.
      - testbench run overlap
-     - open
+     - closed
    * - DR3
      - serious
      - Pixel 7 sees only sky, or the whole tile is empty, so no beat carries ret_last and the packer merges two tiles.
      - Every beat carries tile, pixel and return index. The engine holds its newest beat until it knows whether another follows. An empty tile sends one empty beat with ret_last.
      - testbench run empty
-     - open
+     - closed
    * - DR4
      - serious
      - presetn alone in mid-traffic clears N and the threshold and the next snapshot loads them. A weight update across a tile boundary gives one tile four old and four new weights.
      - Settings change only by a commit, taken at the next tile start and carried per tile. presetn never loads.
      - testbench run commit
-     - open
+     - closed
    * - DR5
      - serious
      - core_rst_n alone at beat 500 of a tile. Ingest takes the next beat as beat 0, so every later tile is misframed. An early, late or missing hist_last does the same.
      - After a core reset ingest discards through the next hist_last. Framing errors follow DR13. Both set or clear state as the specification gives.
      - testbench run framing
-     - open
+     - closed
    * - DR6
      - serious
      - The named units price at about 39,000 cells against a floorplan sized for 31,000.
      - Symmetric filter with 16 multipliers, lanes of about 3,500 cells, cells counted per unit at the first synthesis and the planned size corrected if the design stays off it.
      - first synthesis, per-unit table in runs/
-     - open
+     - closed
    * - DR7
      - moderate
      - Final revision. The weight needs G(g) and a second divide about 18 cycles after the overlap bins reach the merge. Longer lane delays would cost about 1,150 flops and 18 cycles.
@@ -64,59 +67,59 @@ second reading of the plan that was done after the specification was written.
      - moderate
      - A 70 um channel holds 256 scan flops and hold cells for 692 macro pins and reaches about 70% once the final multiplier is added.
      - Channels of about 90 um with only pin-side registers and hold cells. Merge arithmetic at the channel's west mouth.
-     - placed trial, density and congestion per channel
+     - placed trial, density and congestion per channel (placed density 57% to 61% in run P3, congestion not measured yet)
      - open
    * - DR9
      - moderate
      - A retroreflector fires on every shot in bin 5, so S = 0 afterwards and c = 0/0. N below the counts makes S negative and wraps an unsigned S.
      - S is signed and 19 bits wide. A bin with S <= 0 carries no data, and c saturates.
      - testbench run overlap
-     - open
+     - closed
    * - DR10
      - moderate
      - The latency counted in full is about 1,045 to 1,050 of the 1,100 cycles.
      - The budget is given per stage in the specification and interpolation overlaps filtering.
      - FIGURE latency_cycles of the workload run
-     - open
+     - closed
    * - DR11
      - minor
      - Starting the lanes from a registered gate-complete flag makes hist_ready drop one cycle per gate, which gives 129 cycles a pixel.
      - The lanes start reading in the cycle after the last write, decoded one beat early.
      - FIGURE pixel_cycles of the workload run equal to 128
-     - open
+     - closed
    * - DR12
      - serious
      - A retroreflector empties gate 3 after bin 5, so its bins 6 to 63 are zeros that no shot could reach. A target of 200 in gate 4 is averaged with those zeros to 100, and the empty blocks make the ambient minimum 0 for the whole pixel.
      - Such bins carry a no-data code (0xFFFF). The overlap takes the side with data, the gain keeps G(g-1), and blocks with no-data bins are left out of the ambient minimum.
      - testbench run overlap
-     - open
+     - closed
    * - DR13
      - serious
      - An early hist_last treated like a core reset discards the next, good tile and restarts the tile number, so the packer places later returns at the wrong pixels.
      - An early hist_last drops only its own tile. Ingest discards to the next hist_last only when hist_last is missing. Dropped tiles keep their numbers.
      - testbench run framing
-     - open
+     - closed
    * - DR14
      - serious
      - After core_rst_n alone the settings in use are cleared, so S = 0 everywhere and the block reports an empty scene until software happens to commit.
      - A core reset clears the settings, hist_ready stays low until the next commit, and STATUS.CFG_VALID shows it.
      - testbench runs framing and resets
-     - open
+     - closed
    * - DR15
      - serious
      - Three lanes read a gate in 171 cycles while ingest fills one in 128, which gives 1,131 cycles of latency against 1,100.
      - The lane count is fixed at four.
      - FIGURE latency_cycles of the workload run
-     - open
+     - closed
    * - DR16
      - serious
      - With ret_ready low the lanes stall in gate 0 of a tile, which holds coefficient SRAM 0. A factor write to an even gate then waits on ret_ready, and apb_pready stays low without limit.
      - The lanes start a tile only when its buffer is free, so a gate never stalls. APB may use either coefficient SRAM between gates.
-     - testbench runs apb and back-pressure
-     - open
+     - testbench runs apb and back-pressure (factor writes during a long stall)
+     - closed
    * - DR17
      - serious
      - presetn falls while a commit crosses. The core loads cleared or mixed settings, and a factor write in flight writes a wrong factor.
      - The data crosses from holding flops that presetn does not reset and that load only when the handshake is idle. The request is a level, so its reset can't start a transfer.
-     - testbench run resets
-     - open
+     - testbench runs resets and sweep
+     - closed

@@ -71,6 +71,27 @@ region and the south-east corner, far from the lanes it serves. It meets
 timing now, but a region for it near the lanes' east edge is the first thing
 to try if the tree or routing costs slack there.
 
+Channels
+--------
+
+``scripts/channel_density.tcl`` measured the cells in each bank channel of
+P3 (design review DR8)::
+
+    channel 0  90.7 um tall    2266 cells      35366 um2 of cells in     59307 um2 of rows   59.6%
+    channel 1  90.7 um tall    2215 cells      37857 um2 of cells in     62272 um2 of rows   60.8%
+    channel 2  90.7 um tall    3106 cells      35519 um2 of cells in     62272 um2 of rows   57.0%
+    channel 3  90.7 um tall    2469 cells      35551 um2 of cells in     59307 um2 of rows   59.9%
+
+The channels are 6 to 9 points denser than the block. A try with a partial
+placement blockage of 50% over each channel (``dbBlockage`` with a maximum
+density) failed in detailed placement::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+because the global placer spread cells into the channels that the detailed
+placer then treated as blocked. The change was taken out, and the channels
+have no blockage. Whether 60% routes with the 688 bank pins of each channel
+is for global routing to show.
+
 Not run yet: clock tree, hold repair (hold is -0.547 ns before the tree),
-routing and IR drop. Channel density and congestion per channel (design
-review DR8) are not measured yet.
+routing and IR drop.
