@@ -63,7 +63,7 @@ changed, as their record says.
      - 1,413,913
      - 82.3%
    * - P3
-     - 2239f87, flow of the commit that adds this row
+     - 2239f87, flow of 4be80d7
      - placement
      - +0.020
      - 0.000

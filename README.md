@@ -15,13 +15,14 @@ gating.
 The design is not signed off. It is placed but not yet routed: the clock
 tree, hold repair, routing, extraction, IR drop, DRC and LVS have not been
 run, so the rows below that depend on them are open. Figures come from the
-runs named in the table (runs/ has the records) and from the commit that adds
-or last changes each row.
+runs named in the table (runs/ has the records). Run P3 is the flow of commit
+4be80d7 on the RTL of 2239f87, which later commits leave unchanged. The
+testbench, coverage and mutant figures are from commit fe8628f.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core, setup at slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | placed WNS +0.020 ns, TNS 0 (ideal clocks) | P3 |
-| hold at fast | met | not run (placed hold at slow is -0.547 ns before repair) | P3 |
+| hold at fast | met | not repaired yet (placed hold slack -0.547 ns before the tree) | P3 |
 | pclk | 20 ns | met at placement (inside P3's WNS) | P3 |
 | clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | not run (no clock tree yet) | |
 | port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | SDC checked by `signoff run --early`: lock, sdc, constrained, exceptions pass | early on P3 |
