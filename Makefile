@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 YOSYS := yosys -q -l
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan scan pdn place check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt check check-bad ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -28,6 +28,8 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 
 # A stage runs again when the content of its inputs changes. Each one's
 # .inputs file holds a hash of them and is rewritten only when that changes.
@@ -63,6 +65,18 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log > /dev/null
 	@cat $(BUILD)/reports/place_summary.txt $(BUILD)/reports/place_utilization.txt
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
+	$(call inputs,$(BUILD)/place.odb $(SDC) flow/config.tcl flow/cts.tcl)
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
+	@cat $(BUILD)/reports/cts_summary.txt
+
+$(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
+	$(call inputs,$(BUILD)/cts.odb $(SDC) flow/config.tcl flow/grt.tcl)
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log > /dev/null
+	@cat $(BUILD)/reports/grt_summary.txt
 
 check: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|FLAG)|check_floorplan'

@@ -72,7 +72,40 @@ changed, as their record says.
      - \-
      - 1,444,598
      - 51.7%
+   * - C1
+     - P3 database, first clock tree stage, propagated clocks
+     - clock tree
+     - -0.147
+     - -0.160
+     - +0.041
+     - \-
+     - \-
+     - 1,581,371
+     - 56.6%
+   * - C2
+     - P3 database, clock tree stage of the commit that adds this row
+     - clock tree
+     - -0.143
+     - -0.143
+     - +0.075
+     - \-
+     - \-
+     - 1,595,302
+     - 57.1%
+   * - G1
+     - C2 database, global route of the commit that adds this row
+     - global route, stopped after 50 congestion iterations
+     - \-
+     - \-
+     - \-
+     - left, not measured
+     - \-
+     - 1,595,302
+     - 57.1%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
-area). Hold is repaired after the clock tree, which these runs do not reach.
+area). Hold is repaired after the clock tree, which runs P1 to P3 do not
+reach. Rows C1 and C2 have propagated clocks, and their hold is the worse
+of the slow and fast corners. Their record is
+``04_clock_tree_and_global_route.rst``.

@@ -1,0 +1,76 @@
+# Global route, congestion and timing on the routed estimate
+source flow/config.tcl
+read_corners
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# Layer adjustments
+# Metal2 carries the SRAM pins and most pin access, so it is held back the
+# most. Metal4 and Metal5 get the usual reduction. The router's detailed
+# passes took under half the time with this split than with a flat 0.2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route
+# Congestion is allowed here so that the report and the map come out, and
+# the stage fails below on any overflow.
+tee -file $reports/grt_route.txt [list global_route -congestion_iterations 50 \
+  -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
+
+# Overflow and use per layer
+set overflow -1
+set file [open $reports/grt_route.txt]
+set text [read $file]
+close $file
+set summary {}
+set inside 0
+foreach line [split $text "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend summary $line
+    if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+      set inside 0
+    }
+  }
+}
+if {$overflow < 0} {
+  error "grt: no congestion report in the router's output"
+}
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+set file [open $reports/grt_summary.txt w]
+puts $file [join $summary "\n"]
+puts $file ""
+puts $file "overflow $overflow"
+foreach scene {slow fast} {
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    puts $file [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $scene $check [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+  }
+}
+lassign [cell_and_row_area $block] cell_area row_area
+puts $file [format "standard cell area %.0f um2, row area %.0f um2, utilization %.1f%%" $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+close $file
+puts [exec cat $reports/grt_summary.txt]
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/grt_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/grt_hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/grt_hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+
+if {$overflow > 0} {
+  write_db $build/grt_overflow.odb
+  error "grt: $overflow overflow, see $reports/grt_congestion.rpt and $build/grt_overflow.odb"
+}
+
+write_db $build/grt.odb
