@@ -12,21 +12,23 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off. It is placed but not yet routed: the clock
-tree, hold repair, routing, extraction, IR drop, DRC and LVS have not been
-run, so the rows below that depend on them are open. Figures come from the
+The design is not signed off. It is placed and has a first clock tree, but
+routing, extraction, IR drop, DRC and LVS have not been run, so the rows below
+that depend on them are open. Figures come from the
 runs named in the table (runs/ has the records). Run P3 is the flow of commit
-4be80d7 on the RTL of 2239f87, which later commits leave unchanged. The
+4be80d7 on the RTL of 2239f87, which later commits leave unchanged, and run C2
+is the clock tree stage of the commit that added it. The
 testbench, coverage and mutant figures are from commit fe8628f.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core, setup at slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | placed WNS +0.020 ns, TNS 0 (ideal clocks) | P3 |
-| hold at fast | met | not repaired yet (placed hold slack -0.547 ns before the tree) | P3 |
+| clk_core, setup after the clock tree | 7.407 ns | WNS -0.143 ns, TNS -0.143 ns (placement parasitics) | C2 |
+| hold at fast | met | WNS +0.075 ns after the tree (slow +0.086 ns) | C2 |
 | pclk | 20 ns | met at placement (inside P3's WNS) | P3 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | not run (no clock tree yet) | |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.881 ns and 0.683 ns at slow, 1.816 ns and 0.603 ns at fast: skew over the limit | C2, scripts/check_clock.tcl |
 | port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | SDC checked by `signoff run --early`: lock, sdc, constrained, exceptions pass | early on P3 |
-| utilization, base | 52% | 51.7% | P3 |
+| utilization, base | 52% | 51.7% placed, 57.1% after the tree and hold repair | P3, C2 |
 | static IR drop | at most 3% per rail | not run | |
 | throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | bench, workload run |
 | latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | bench, workload run |
@@ -74,6 +76,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check (and its bad input), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
 | `make check` | holds the placed database to the floorplan and scan targets |
+| `make cts`, `make grt` | clock tree with timing and hold repair, then global route (not in CI) |
 | `signoff run signoff/rgs.toml --only design,bench` | the testbench on the RTL |
 
 build/ is a scratch folder. A stage is rebuilt when the content of its inputs
