@@ -96,3 +96,27 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Four-state reset check in Icarus: no control output unknown after reset
+KIT_SRAM_V := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_V := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RESET_CHECK_SOURCES := tb/rgs_reset_check.sv $(RTL_FILES) \
+  $(KIT_SRAM_V)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(KIT_SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_SRAM_V)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_CELL_V)/sg13g2_stdcell.v $(KIT_CELL_V)/sg13g2_udp.v
+
+.PHONY: reset-check reset-check-bad
+$(BUILD)/reset_check.vvp: $(RESET_CHECK_SOURCES)
+	@mkdir -p $(BUILD)/logs
+	iverilog -g2012 -DFUNCTIONAL -s rgs_reset_check -o $@ $(RESET_CHECK_SOURCES) > $(BUILD)/logs/reset_check_build.log 2>&1
+
+reset-check: $(BUILD)/reset_check.vvp
+	vvp -n $< | tee $(BUILD)/logs/reset_check.log | grep 'RESET CHECK'
+	@grep -q '^RESET CHECK PASS' $(BUILD)/logs/reset_check.log
+
+# The check must reject a run whose resets are never asserted
+reset-check-bad: $(BUILD)/reset_check.vvp
+	vvp -n $< +skip_reset | tee $(BUILD)/logs/reset_check_bad.log | grep 'RESET CHECK'
+	@if grep -q '^RESET CHECK PASS' $(BUILD)/logs/reset_check_bad.log; then echo "reset-check-bad: passed without reset"; exit 1; fi
+	@grep -q '^RESET CHECK FAIL' $(BUILD)/logs/reset_check_bad.log
+	@echo "reset-check-bad: rejected as expected"

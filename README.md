@@ -73,9 +73,10 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check (and its bad input), and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, the four-state reset check, the floorplan and scan check (each with its bad input), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
 | `make check` | holds the placed database to the floorplan and scan targets |
+| `make reset-check` | four-state Icarus run: no control output unknown after reset (`reset-check-bad` shows it failing without reset) |
 | `make cts`, `make grt` | clock tree with timing and hold repair, then global route (not in CI) |
 | `signoff run signoff/rgs.toml --only design,bench` | the testbench on the RTL |
 
