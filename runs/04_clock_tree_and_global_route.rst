@@ -193,6 +193,38 @@ has overflow. We have no figure for it, no congestion map and no timing on
 the global routes, and ``grt.odb`` was not written. The script is fixed
 (the command is built with ``list``) but was not run again within this pass.
 
+Global route, second try (G2)
+-----------------------------
+
+With the script fixed, ``make grt`` reran the tree stage (it reproduced C2
+exactly) and routed in about 25 minutes on 8 threads. The route ends with
+overflow on every signal layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          267545        156177           58.37%             1 /  6 / 2913
+    Metal3          471710        312826           66.32%            17 /  1 / 3867
+    Metal4          644930        212786           32.99%             2 / 17 / 4030
+    Metal5          802891        239841           29.87%            12 /  2 / 1195
+    Total          2187076        921630           42.14%            32 / 26 / 12005
+
+    slow  setup WNS  -6.555 ns  TNS -1583.003 ns
+    fast  hold  WNS  -0.505 ns  TNS   -55.632 ns
+
+Counted in 250 um squares, the congestion markers of
+``grt_congestion.rpt`` lie between x = 1,000 and 2,000 um and y = 250 and
+1,000 um, which is the bank column (x = 1,120 to 1,905 um) and its west
+mouth. The placement picture gives the cause: the peak engine is placed on
+both sides of the column and the gain unit in the north-west and the
+south-east, so their nets cross the column. Over a bank only Metal5 is free,
+and the channels also carry 688 bank pins each. The timing after global
+route follows from the detours.
+
+The fix for the next run is in the floorplan, not the router: a region that
+keeps the peak engine in the east strip and one that keeps the gain unit at
+the lanes' east edge, so that only the four merges' bins and the peak
+engine's read data cross to the column, through the channels. That run was
+not made in this pass.
+
 What failed or was not checked
 ------------------------------
 
@@ -208,8 +240,7 @@ What failed or was not checked
 - Utilization is 57.1%, over the specification's 52% for the base netlist.
 - Shift and capture modes were not timed. Shift paths were only exposed to
   hold repair through the free scan_en, at functional clocks.
-- Global routing did not finish (see above). Overflow, congestion and
-  timing on the global routes are not measured, and DR8's channel density
-  is still open.
+- Global routing ends with 12,005 overflow (G2, above), so detailed routing
+  was not started.
 - No antenna repair, detailed routing or extraction was run, and the clock
   check has not yet been run on extracted parasitics.

@@ -103,6 +103,17 @@ changed, as their record says.
      - 1,595,302
      - 57.1%
 
+   * - G2
+     - C2 database, global route of 447bbd9
+     - global route, overflow left
+     - -6.555
+     - -1583.003
+     - -0.505
+     - 12,005
+     - \-
+     - 1,595,302
+     - 57.1%
+
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
 area). Hold is repaired after the clock tree, which runs P1 to P3 do not

@@ -12,9 +12,10 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off. It is placed and has a first clock tree, but
-routing, extraction, IR drop, DRC and LVS have not been run, so the rows below
-that depend on them are open. Figures come from the
+The design is not signed off. It is placed and has a first clock tree, and a
+first global route (run G2) ends with 12,005 overflow in the bank column, so
+detailed routing, extraction, IR drop, DRC and LVS have not been run and the
+rows below that depend on them are open. Figures come from the
 runs named in the table (runs/ has the records). Run P3 is the flow of commit
 4be80d7 on the RTL of 2239f87, which later commits leave unchanged, and run C2
 is the clock tree stage of the commit that added it. The
