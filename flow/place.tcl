@@ -11,6 +11,76 @@ set block [ord::get_db_block]
 # Ports get their own buffers at the edge
 buffer_ports
 
+# Regions
+# The peak engine is kept in the east strip, next to the return pins and the
+# east end of the bank channels, and the gain unit between the lanes and the
+# channels' west mouths (Floorplan, West region and east strip). Without
+# them the placer spread both units over both sides of the bank column, and
+# their nets overflowed it at global route. Both regions are inclusive: other
+# cells may stand in them too.
+proc bank_column {block} {
+  set left {}
+  set right {}
+  set bottom {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    foreach {var value compare} [list left [$box xMin] < right [$box xMax] > bottom [$box yMin] < top [$box yMax] >] {
+      if {[set $var] eq {} || [expr "$value $compare [set $var]"]} {
+        set $var $value
+      }
+    }
+  }
+  return [list $left $bottom $right $top]
+}
+
+proc unit_region {block name box prefixes} {
+  set region [odb::dbRegion_create $block ${name}_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string match $prefix $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} {
+    error "place: no cell for region $name"
+  }
+  puts [format "region %-6s %6d cells in (%.1f %.1f) (%.1f %.1f) um" $name $count \
+    {*}[lmap value $box {expr {$value / 1000.0}}]]
+}
+
+proc ports_buffers {block pattern} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend found [[$iterm getInst] getName]
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+lassign [bank_column $block] column_left column_bottom column_right column_top
+set micron 1000
+set margin [expr {int(($macro_halo + 3.0) * $micron)}]
+unit_region $block peak \
+  [list [expr {$column_right + $margin}] [$core yMin] [$core xMax] [$core yMax]] \
+  [concat {u_peak.*} [ports_buffers $block ret_*]]
+unit_region $block gain \
+  [list [expr {$column_left - 380 * $micron}] [expr {$column_bottom + 55 * $micron}] \
+     [expr {$column_left - 40 * $micron}] [expr {$column_top - 70 * $micron}]] \
+  {u_gain.*}
+
 # Global placement
 # The target density stays near 60% so that the bank channels keep room for
 # the capture flops and the hold cells that come after the clock tree. A
@@ -19,6 +89,16 @@ lassign [cell_and_row_area $block] cell_area row_area
 set density [expr {max(0.60, $cell_area / $row_area + 0.05)}]
 puts [format "global placement density %.2f" $density]
 global_placement -timing_driven -density $density
+
+# Regions off
+# They steer global placement only. Legalizing inside them was slow, and the
+# repair and tree buffers that come later belong to no unit.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 write_db $build/place_global.odb
 
 # Scan chains
@@ -28,9 +108,14 @@ puts [exec cat $reports/place_chains.txt]
 
 # Repair at the slow corner
 # Legalization moves cells far at this density, so the parasitics are
-# estimated again before each repair.
+# estimated again before each repair. The functional constraints hold
+# scan_en at 0, and repair_design leaves a constant net alone: it drives
+# every scan flop and clock gate, so it is freed for repair_design and held
+# again for timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -verbose
