@@ -289,7 +289,10 @@ Resets
 
 core_rst_n resets the clk_core domain and presetn the pclk domain. Each is
 asserted asynchronously and released through a two-flop synchronizer on its own
-clock, which test_mode bypasses.
+clock, which test_mode bypasses. core_rst_n also clears the pclk side of the
+register crossings (the status copy and the CORE_UP synchronizer), and a second
+synchronizer on pclk releases it there, so that no pclk flop leaves reset on a
+clk_core edge.
 
 - While core_rst_n is asserted, hist_ready and ret_valid are 0, and an APB
   access that needs the core ends with PSLVERR. Every tile in flight is

@@ -57,9 +57,22 @@ module rgs
     .q(apb_reset_synchronized)
   );
 
+  // The core reset also clears the pclk side of the register crossings, and
+  // is released there on pclk so that no pclk flop leaves reset on a core edge.
+  logic core_reset_pclk_synchronized;
+  logic core_reset_pclk_n;
+
+  rgs_sync u_core_reset_pclk_sync (
+    .clk(pclk),
+    .rst_n(core_rst_n),
+    .d(1'b1),
+    .q(core_reset_pclk_synchronized)
+  );
+
   // Scan needs the reset pins to reach every flop directly
   assign core_reset_n = test_mode ? core_rst_n : core_reset_synchronized;
   assign apb_reset_n = test_mode ? presetn : apb_reset_synchronized;
+  assign core_reset_pclk_n = test_mode ? core_rst_n : core_reset_pclk_synchronized;
 
   // Registers and crossings
   // Ingest copies cfg_settings at the first beat of every tile, so cfg_load is
@@ -92,6 +105,7 @@ module rgs
     .apb_pslverr(apb_pslverr),
     .clk_core(clk_core),
     .core_rst_n(core_reset_n),
+    .core_pclk_rst_n(core_reset_pclk_n),
     .scan_en(scan_en),
     .cfg_settings(cfg_settings),
     .cfg_load(cfg_load),

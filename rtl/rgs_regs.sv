@@ -22,6 +22,7 @@ module rgs_regs
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        core_pclk_rst_n,
   input  logic        scan_en,
 
   output settings_t   cfg_settings,
@@ -384,8 +385,9 @@ module rgs_regs
     end
 
   // Status handshake
-  // Both sides run on the core reset, so they always restart together from request and acknowledge equal. The
-  // core loads the held status each time the acknowledge matches its request and then toggles the request.
+  // Both sides are cleared by the core reset, so they always restart from request and acknowledge equal. The pclk
+  // side is released on pclk. The core loads the held status each time the acknowledge matches its request and
+  // then toggles the request.
   logic       status_request;
   logic       status_ack;
   logic       status_ack_sync;
@@ -410,13 +412,13 @@ module rgs_regs
 
   rgs_sync u_status_request_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
+    .rst_n (core_pclk_rst_n),
     .d     (status_request),
     .q     (status_request_sync)
   );
 
-  always_ff @(posedge pclk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge pclk or negedge core_pclk_rst_n)
+    if (!core_pclk_rst_n) begin
       status_ack <= 1'b0;
       status_copy <= '0;
     end else if (status_request_sync != status_ack) begin
@@ -425,11 +427,11 @@ module rgs_regs
     end
 
   // CORE_UP
-  // The core reset clears this synchronizer directly, so the pclk side sees the core in reset from its first edge
-  // after core_rst_n falls, and releases it through both flops.
+  // The core reset clears this synchronizer as soon as core_rst_n falls, so the pclk side sees the core in reset
+  // from its first edge, and releases it through both flops.
   rgs_sync u_core_up_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
+    .rst_n (core_pclk_rst_n),
     .d     (core_up),
     .q     (core_up_sync)
   );
