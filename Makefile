@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 YOSYS := yosys -q -l
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan scan pdn place cts grt check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route finish gds check check-bad ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -30,6 +30,9 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # A stage runs again when the content of its inputs changes. Each one's
 # .inputs file holds a hash of them and is rewritten only when that changes.
@@ -78,6 +81,26 @@ $(BUILD)/grt.odb: $(BUILD)/grt.inputs
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log > /dev/null
 	@cat $(BUILD)/reports/grt_summary.txt
 
+$(BUILD)/route.inputs: $(BUILD)/grt.odb FORCE
+	$(call inputs,$(BUILD)/grt.odb $(SDC) flow/config.tcl flow/route.tcl)
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
+	@cat $(BUILD)/reports/route_summary.txt
+
+$(BUILD)/finish.inputs: $(BUILD)/route.odb FORCE
+	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/finish.inputs
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
+	@cat $(BUILD)/reports/finish_summary.txt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+# The stream must reject a layout with a master that has no GDS
+.PHONY: gds-bad
+gds-bad:
+	bash tests/cases/gds_missing_cell/check.sh $(BUILD)/gds_check
+
 check: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|FLAG)|check_floorplan'
 
@@ -93,6 +116,11 @@ check-bad: $(BUILD)/place.odb
 # Landing checks
 ci:
 	bash scripts/ci.sh
+
+# The level from scratch to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)
@@ -120,3 +148,20 @@ reset-check-bad: $(BUILD)/reset_check.vvp
 	@if grep -q '^RESET CHECK PASS' $(BUILD)/logs/reset_check_bad.log; then echo "reset-check-bad: passed without reset"; exit 1; fi
 	@grep -q '^RESET CHECK FAIL' $(BUILD)/logs/reset_check_bad.log
 	@echo "reset-check-bad: rejected as expected"
+
+# TopMetal2 spacing next to wide lines (TM2.bR) on the block's GDS
+.PHONY: tm2-check tm2-check-bad
+TM2_GDS ?= $(BUILD)/final.gds
+tm2-check:
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/check_tm2_spacing.py $(TM2_GDS) | tee $(BUILD)/logs/tm2_check.log
+
+# The check must pass a layout at each limit and reject one just past each
+tm2-check-bad:
+	python3 tests/cases/tm2_spacing/make_gds.py build/tm2
+	python3 scripts/check_tm2_spacing.py build/tm2/tm2_good.gds --top tm2_case
+	@if python3 scripts/check_tm2_spacing.py build/tm2/tm2_bad.gds --top tm2_case > build/tm2/tm2_bad.log; then \
+	  cat build/tm2/tm2_bad.log; echo "tm2-check-bad: the bad layout passed"; exit 1; fi
+	@cat build/tm2/tm2_bad.log
+	@grep -q '^TM2 SPACING FAIL tm2_case: 3 TM2.bR violations' build/tm2/tm2_bad.log || { echo "tm2-check-bad: expected 3 violations"; exit 1; }
+	@echo "tm2-check-bad: rejected as expected"

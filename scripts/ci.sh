@@ -34,13 +34,15 @@ signoff_step() {
 mkdir -p build/ci
 
 step model python3 model/check_model.py
-step vectors python3 model/rgs_model.py tests/cases/*/
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step vectors python3 model/rgs_model.py $(dirname tests/cases/*/counts.hex)
+step function signoff_step build/ci/function --only lock,design,bench,mutants,coverage
 step reset-check make BUILD="$build" reset-check
 step reset-check-bad-input make BUILD="$build" reset-check-bad
 step flow make BUILD="$build" THREADS="$threads" place
 step floorplan make BUILD="$build" THREADS="$threads" check
 step floorplan-bad-input make BUILD="$build" THREADS="$threads" check-bad
+step tm2-bad-input make BUILD="$build" tm2-check-bad
+step gds-bad-input make BUILD="$build" gds-bad
 step early signoff_step build/ci/early --early "$build/place.odb"
 
 echo
