@@ -165,3 +165,18 @@ tm2-check-bad:
 	@cat build/tm2/tm2_bad.log
 	@grep -q '^TM2 SPACING FAIL tm2_case: 3 TM2.bR violations' build/tm2/tm2_bad.log || { echo "tm2-check-bad: expected 3 violations"; exit 1; }
 	@echo "tm2-check-bad: rejected as expected"
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	python3 scripts/scan_shift.py $(BUILD)/final.odb
+
+# The check must reject a chain cut open
+scan-shift-bad:
+	@mkdir -p $(BUILD)/logs
+	RGS_SCAN_DB=$(BUILD)/final.odb RGS_SCAN_BROKEN=$(BUILD)/scan_broken_chain.v \
+	  openroad -threads 1 -no_init -exit tests/cases/scan_broken_chain/break_chain.tcl > $(BUILD)/logs/scan_broken_chain.log 2>&1
+	@if python3 scripts/scan_shift.py $(BUILD)/scan_broken_chain.v | tee $(BUILD)/logs/scan_shift_bad.log; then \
+	  echo "scan-shift-bad: the broken chain passed"; exit 1; fi
+	@grep -q '^SCAN SHIFT FAIL.*chain 3 ' $(BUILD)/logs/scan_shift_bad.log
+	@echo "scan-shift-bad: rejected as expected"
