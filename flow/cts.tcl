@@ -22,17 +22,18 @@ foreach inst [$block getInsts] {
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster
-# takes at most 8 sinks. Buffers 300 um apart on the trunks keep the slow
-# corner's insertion delay near 2.7 ns (3.2 ns at 100 um, 2.9 ns at 200 um,
-# where the skew was no better). Clock nets keep the default rule to avoid
-# the repair stop (ODB-0445) that a tree with rules can cause here.
+# takes at most 8 sinks. Buffers 250 um apart on the trunks gave the least
+# skew on the placement with the unit regions (0.47 ns at the slow corner,
+# against 0.61 ns at 300 um and 0.69 ns at 350 um). Clock nets keep the
+# default rule to avoid the repair stop (ODB-0445) that a tree with rules can
+# cause here.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 300 \
+  -distance_between_buffers 250 \
   -apply_ndr none \
   -repair_clock_nets
 

@@ -6,20 +6,55 @@ set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Layer adjustments
-# Metal2 carries the SRAM pins and most pin access, so it is held back the
-# most. Metal4 and Metal5 get the usual reduction. The router's detailed
-# passes took under half the time with this split than with a flat 0.2.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 and Metal4 are the only vertical layers, and the peak engine's strip
+# needs most of both. With 0.65 on Metal2 the router sent nets from the strip
+# round the bank column (a 341 um net took 2.7 mm of guides) and the slow
+# corner lost 4.8 ns. 0.25 on Metal2 and Metal3 and 0.1 above left 1.5 ns of
+# that, on shorter paths that repair can mend.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# First route and repair
+# Setup and hold are repaired on the global routes' parasitics, and the
+# moved and added cells are legalized. The tree stays in place.
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+tee -file $reports/grt_repair.txt {report_worst_slack -max -digits 3}
+tee -file $reports/grt_repair.txt -append {report_tns -digits 3}
+tee -file $reports/grt_repair.txt -append {report_worst_slack -min -digits 3}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+
+# Hold repair with scan_en free, so that shift paths are repaired too
+unset_case_analysis [get_ports scan_en]
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05 -verbose
+set_dont_use $dont_use_cells
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+detailed_placement
+optimize_mirroring
+global_connect
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Route
-# Congestion is allowed here so that the report and the map come out, and
-# the stage fails below on any overflow.
+# Routed again from scratch on the repaired placement. Congestion is allowed
+# so that the report and the map come out, and the stage fails below on any
+# overflow.
 tee -file $reports/grt_route.txt [list global_route -congestion_iterations 50 \
   -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
 
@@ -72,5 +107,13 @@ if {$overflow > 0} {
   write_db $build/grt_overflow.odb
   error "grt: $overflow overflow, see $reports/grt_congestion.rpt and $build/grt_overflow.odb"
 }
+
+# Antennas on the global routes
+# Diodes go in now, where the router can still take them into account. The
+# routed wires are checked again after detailed routing.
+tee -file $reports/grt_antennas.txt {repair_antennas -iterations 5 -ratio_margin 10}
+check_placement -verbose
+global_connect
+check_supplies grt
 
 write_db $build/grt.odb
