@@ -102,7 +102,6 @@ changed, as their record says.
      - \-
      - 1,595,302
      - 57.1%
-
    * - G2
      - C2 database, global route of 447bbd9
      - global route, overflow left
@@ -113,10 +112,52 @@ changed, as their record says.
      - \-
      - 1,595,302
      - 57.1%
+   * - P4
+     - ee87314, flow of 782ab55 (unit regions)
+     - placement
+     - +0.016
+     - 0.000
+     - -0.663
+     - \-
+     - \-
+     - 1,462,506
+     - 52.4%
+   * - C3
+     - P4 database, tree of eeb4812 (buffers 250 um apart)
+     - clock tree
+     - -0.015
+     - -0.015
+     - +0.093
+     - \-
+     - \-
+     - 1,593,317
+     - 57.1%
+   * - G3
+     - tree stage on P4-era placement, global route of 447bbd9
+     - global route
+     - -4.811
+     - -601.579
+     - -0.261
+     - 0
+     - \-
+     - 1,595,861
+     - 57.2%
+   * - G4
+     - C3 database, global route of eeb4812 (repair on the global routes)
+     - global route
+     - -0.298
+     - -2.905
+     - -0.156
+     - 0
+     - \-
+     - 1,599,397
+     - 57.3%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
 area). Hold is repaired after the clock tree, which runs P1 to P3 do not
 reach. Rows C1 and C2 have propagated clocks, and their hold is the worse
 of the slow and fast corners. Their record is
-``04_clock_tree_and_global_route.rst``.
+``04_clock_tree_and_global_route.rst``. Rows P4 to G4 are in
+``05_regions_tree_and_global_route.rst``. G3 was routed on the tree stage of
+a scratch copy of the flow on the P4 placement of the RTL before ee87314.
