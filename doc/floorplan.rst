@@ -120,7 +120,11 @@ themselves and the column. The APB slave uses that gap on the north side,
 under the APB pins.
 
 The east strip is the 540 um between the column and the core's east edge. It
-holds the peak engine next to the return pins. The peak engine has 0.44 mm2
+holds the peak engine next to the return pins. Global placement keeps the
+peak engine in the strip and the gain unit in a 340 um wide band that ends
+40 um west of the column, by two placement regions that are removed again
+before legalization. Without them both units were spread over both sides of
+the column, and their nets overflowed it. The peak engine has 0.44 mm2
 of cells, so at 52% it needs about 0.84 mm2 of rows, and the strip gives
 0.87 mm2.
 
@@ -208,13 +212,15 @@ static IR run after routing.
 Clocking
 --------
 
-clk_core enters at mid-height on the west edge. The tree is built at the clock
-tree stage, which has not been run yet. It will take a trunk from the pin to
-the die centre, then a balanced tree to the lane region, the four channels
-and the east strip. The SRAM clock pins sit at the middle of each macro's
-bottom edge and hang on the register tree, not on a separate macro tree.
-Insertion delay must stay at most 3.0 ns and skew within 0.6 ns at every
-corner. The farthest sinks from the pin are the east strip's flops, about
+clk_core enters at mid-height on the west edge. OpenROAD's tree builder
+builds the tree from the pin, with sg13g2_buf_16 at the root, buffers 250 um
+apart on the trunks and leaf clusters of at most 8 sinks within 50 um (the
+kit's fanout limit). The clock gates' branches hang below their gates. The
+SRAM clock pins sit at the middle of each macro's bottom edge. They are taken
+off the net while the tree is built, and each then joins the nearest leaf
+net of flops that still has room, so the SRAMs are on the register tree and
+not on a separate macro tree. Insertion delay must stay at most 3.0 ns and
+skew within 0.6 ns at every corner, over flops and SRAM clock pins. The farthest sinks from the pin are the east strip's flops, about
 2,000 um east and up to 700 um north or south, about 2.7 mm of wire along the
 tree.
 

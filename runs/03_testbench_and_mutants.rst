@@ -50,6 +50,18 @@ the bars allow. They are weaknesses of the bench, listed here:
   reloads the same settings) and ``rgs_staging.sv:275`` (a valid flag without
   reset).
 
+After the pclk reset synchronizer was added (ee87314), the mutants were
+drawn again over the changed RTL and the run still passes both bars with the
+same counts (4 survivors of 30 and 3 of 20). One survivor is new and replaces
+the status request synchronizer's:
+
+- ``rgs_sync.sv:13``, the first stage of ``u_core_reset_pclk_sync`` stuck at
+  1. The pclk side of the register crossings then leaves reset one pclk
+  cycle earlier, and CORE_UP reads 1 one cycle sooner. The specification
+  gives no cycle count for that release, so no run checks it.
+
+Coverage on the same commit is still above its bar (3 of 3 items).
+
 The merge's forwarding of a write still in flight is never used with the
 present schedule, because the old word of a parked overlap was written by the
 previous gate at least 112 cycles before. The coverage report lists both of
