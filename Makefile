@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 YOSYS := yosys -q -l
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan scan pdn place cts grt route finish gds check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco finish gds check check-bad ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -31,6 +31,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -87,8 +88,21 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
 	@cat $(BUILD)/reports/route_summary.txt
 
-$(BUILD)/finish.inputs: $(BUILD)/route.odb FORCE
-	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/finish.tcl)
+# Two ECO rounds, each on parasitics extracted from its input in a session of its own
+$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
+	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
+$(BUILD)/eco2.odb: $(BUILD)/eco.inputs
+	RGS_EXTRACT_DB=$(BUILD)/route.odb RGS_EXTRACT_SPEF=$(BUILD)/route.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log > /dev/null
+	RGS_ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco1.log > /dev/null
+	@cat $(BUILD)/reports/eco1_summary.txt
+	RGS_EXTRACT_DB=$(BUILD)/eco1.odb RGS_EXTRACT_SPEF=$(BUILD)/eco1.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco1.log > /dev/null
+	RGS_ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco2.log > /dev/null
+	@cat $(BUILD)/reports/eco2_summary.txt
+
+$(BUILD)/finish.inputs: $(BUILD)/eco2.odb FORCE
+	$(call inputs,$(BUILD)/eco2.odb $(SDC) flow/config.tcl flow/finish.tcl)
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
 	@cat $(BUILD)/reports/finish_summary.txt
@@ -180,3 +194,8 @@ scan-shift-bad:
 	  echo "scan-shift-bad: the broken chain passed"; exit 1; fi
 	@grep -q '^SCAN SHIFT FAIL.*chain 3 ' $(BUILD)/logs/scan_shift_bad.log
 	@echo "scan-shift-bad: rejected as expected"
+
+# Feed points for the static drop, from the final DEF's TopMetal1 straps
+.PHONY: ir-sources
+ir-sources: $(BUILD)/final.odb
+	python3 scripts/ir_sources.py $(BUILD)/final.def --table $(BUILD)/reports/feed_points.txt

@@ -177,3 +177,26 @@ proc check_supplies {stage} {
     }
   }
 }
+
+# Parasitics of a routed database
+# The kit's OpenRCX rules, with each cut at the technology LEF's resistance.
+# setRC.tcl's via values (2 ohm) are for estimates and can reach the
+# database, so they are put back before extraction.
+proc extract_routed {} {
+  set file [open $::tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  close $file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+}
+

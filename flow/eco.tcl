@@ -1,0 +1,265 @@
+# Timing ECO on the routed database: setup and hold repair on extracted parasitics
+source flow/config.tcl
+read_corners
+# Two rounds: the first from the routed database, the second from the first's
+# result, each with parasitics extracted from its input
+set round_name eco$::env(RGS_ECO_ROUND)
+switch $::env(RGS_ECO_ROUND) {
+  1 { set eco_input route }
+  2 { set eco_input eco1 }
+  default { error "eco: no round $::env(RGS_ECO_ROUND)" }
+}
+read_db $build/$eco_input.odb
+set ::clock_tree_built 1
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Parasitics
+# flow/extract.tcl wrote them from the input in a session of its own.
+foreach scene {slow fast} {
+  read_spef -corner $scene $build/$eco_input.spef
+}
+
+proc slack_summary {file_name} {
+  set file [open $file_name w]
+  foreach scene {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+      set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+      puts $file [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $scene $check [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+    }
+  }
+  close $file
+  puts [exec cat $file_name]
+}
+slack_summary $reports/${round_name}_before.txt
+
+# Connections of every signal net
+# A net whose pins or cells changed or moved loses its wires, and the router
+# connects it again.
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes $block]
+
+# Antenna pins left by the route stage
+# A buffer whose input is still over the ratio after the diode rounds gets
+# the largest buffer's gate area (sg13g2_buf_8, four times sg13g2_buf_1's).
+check_antennas -report_file $reports/${round_name}_antennas_before.txt
+set file [open $reports/${round_name}_antennas_before.txt]
+set pin_inst ""
+set pin_master ""
+set over {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> pin_inst pin_master]} continue
+  if {[string match "*VIOLATED*" $line] && $pin_inst ne "" && $pin_inst ni $over} {
+    lappend over $pin_inst $pin_master
+  }
+}
+close $file
+foreach {name master} $over {
+  if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    puts "eco: $name from $master to sg13g2_buf_8 for its antenna ratio"
+  } else {
+    puts "eco: $name ($master) is over the antenna ratio and is left"
+  }
+}
+
+# Repair
+# The tree stays where it is. scan_en is freed for hold repair so that shift
+# paths are repaired too.
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+remove_fillers
+
+# The margins reach the typical corner's tighter limits on the SRAM inputs
+# (0.476 ns against 0.6 ns at the slow corner) and keep SRAM outputs inside
+# their tables (0.064 pF).
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05 -verbose
+set_dont_use $dont_use_cells
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+
+# Clock leaf nets over the fanout limit or spread apart
+# The tree builder gives a gated clock with 16 sinks a single buffer, and a
+# small gated clock whose sinks lie at both ends of the die a single leaf net
+# 1.4 mm long (222 ps of slew at its far sinks). Such sinks are grouped by
+# place, at most 8 within 150 um, and each group gets its own sg13g2_buf_8 at
+# its centre, so every sink of the net gets the same extra stage.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sink_groups {loads} {
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $y $x $iterm]
+  }
+  set groups {}
+  set group {}
+  set group_x 0
+  set group_y 0
+  foreach entry [lsort -integer -index 0 $placed] {
+    lassign $entry y x iterm
+    if {[llength $group] && ([llength $group] == 8 || abs($x - $group_x) + abs($y - $group_y) > 150000)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set group_x $x
+      set group_y $y
+    }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+set split {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match sg13g2_*dfrbp* [$master getName]]} {
+      set leaf 0
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || ![llength $loads]} continue
+  set groups [sink_groups $loads]
+  if {[llength $groups] > 1} {
+    lappend split $net $groups
+  }
+}
+# The buffers are made in the database directly, because insert_buffer stops
+# (SIGFPE in the legalizer) before the session has legalized anything.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set group_index 0
+foreach {net groups} $split {
+  set net_name [$net getName]
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set group_net [odb::dbNet_create $block clknet_${round_name}_split_$group_index]
+    $group_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_${round_name}_split_$group_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr group_index
+  }
+  puts "eco: clock net $net_name split into [llength $groups] groups"
+}
+detailed_placement
+global_connect
+
+set changed 0
+set after [net_shapes $block]
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Guides for every net
+# The router keeps the wires that are left and routes the rest along the new
+# guides.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 50
+
+# Route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+set route_args [list -output_drc $reports/${round_name}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the new wires, as in the route stage
+set round 0
+while {[check_antennas -report_file $reports/${round_name}_antennas.txt] && $round < 5} {
+  incr round
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports/${round_name}_antennas.txt]
+
+set violations 0
+if {[file exists $reports/${round_name}_drc.rpt]} {
+  set file [open $reports/${round_name}_drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+}
+set file [open $reports/${round_name}_summary.txt w]
+puts $file "nets routed again $changed"
+puts $file "router violations $violations"
+puts $file "antenna rounds $round, nets still over the ratio $antenna_nets"
+close $file
+puts [exec cat $reports/${round_name}_summary.txt]
+
+check_placement -verbose
+check_supplies $round_name
+
+write_db $build/$round_name.odb
