@@ -9,7 +9,7 @@ passes. DR1 to DR11 come from the first reading, and DR12 to DR17 from a
 second reading of the plan that was done after the specification was written.
 A closed finding's test passes on the RTL of the commit that closed it, in
 ``signoff run signoff/rgs.toml --only bench``. DR7 waits for the mutant score
-of the merge, and DR8 for a routed layout.
+of the merge. DR8 was closed by the routed layout of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +67,8 @@ of the merge, and DR8 for a routed layout.
      - moderate
      - A 70 um channel holds 256 scan flops and hold cells for 692 macro pins and reaches about 70% once the final multiplier is added.
      - Channels of about 90 um with only pin-side registers and hold cells. Merge arithmetic at the channel's west mouth.
-     - placed trial, density and congestion per channel (placed density 57% to 61% in run P3, congestion not measured yet)
-     - open
+     - placed trial, density and congestion per channel (63% to 66% after the tree and repair in run G4, no global-route overflow, detailed route with no marker in run R1)
+     - closed
    * - DR9
      - moderate
      - A retroreflector fires on every shot in bin 5, so S = 0 afterwards and c = 0/0. N below the counts makes S negative and wraps an unsigned S.
