@@ -418,4 +418,10 @@ run that produced them.
 RTL freeze
 ----------
 
-The base RTL is not frozen yet.
+The base RTL is frozen at commit ee87314, whose last change (the pclk release
+of the core reset, Resets above) was asked for by the crossings check of the
+first sign-off runs. The frozen design is the one placed and routed in the
+first full pass (its run record, First full pass). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit, and the coverage and mutant runs stay in CI. The outline and pins
+that the final drop must keep are in the Integration notes.

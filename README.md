@@ -8,37 +8,40 @@ sends up to three returns per pixel to the packer. It is one flat block in IHP
 SG13G2 at 135 MHz with twelve SRAMs, registers on APB4, full scan and clock
 gating.
 
-![placed trial](runs/layout_place.png)
+![routed base, Metal2 to TopMetal1](runs/layout_routed.png)
 
 ## Targets and measured results
 
-The design is not signed off. It is placed and has a first clock tree, and a
-first global route (run G2) ends with 12,005 overflow in the bank column, so
-detailed routing, extraction, IR drop, DRC and LVS have not been run and the
-rows below that depend on them are open. Figures come from the
-runs named in the table (runs/ has the records). Run P3 is the flow of commit
-4be80d7 on the RTL of 2239f87, which later commits leave unchanged, and run C2
-is the clock tree stage of the commit that added it. The
-testbench, coverage and mutant figures are from commit fe8628f.
+The design is not signed off. The base is routed to GDS and the full
+sign-off has run on it in every mode (func, shift, capture) at every corner
+(run S2): 25 checks pass, and drc, slack, clocks and electrical fail. Every
+miss stands in `signoff/pending` with its figure and cause. The RTL is frozen
+(Specification, RTL freeze). S2 is `make signoff` on the flow of commit
+676035f and the RTL of ee87314. The tree figures come from
+`scripts/check_clock.tcl` on S2's database with the flow's own extraction.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core, setup at slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | placed WNS +0.020 ns, TNS 0 (ideal clocks) | P3 |
-| clk_core, setup after the clock tree | 7.407 ns | WNS -0.143 ns, TNS -0.143 ns (placement parasitics) | C2 |
-| hold at fast | met | WNS +0.075 ns after the tree (slow +0.086 ns) | C2 |
-| pclk | 20 ns | met at placement (inside P3's WNS) | P3 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.881 ns and 0.683 ns at slow, 1.816 ns and 0.603 ns at fast: skew over the limit | C2, scripts/check_clock.tcl |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | SDC checked by `signoff run --early`: lock, sdc, constrained, exceptions pass | early on P3 |
-| utilization, base | 52% | 51.7% placed, 57.1% after the tree and hold repair | P3, C2 |
-| static IR drop | at most 3% per rail | not run | |
+| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS -0.703 ns, TNS -10.29 ns, 75 of 22,630 endpoints | S2 |
+| clk_core setup, func, typical and fast | 7.407 ns | +1.833 ns typical, +2.558 ns fast | S2 |
+| hold, every mode and corner | met | +0.025 ns worst (fast), +0.083 ns typical, +0.147 ns slow | S2 |
+| shift and capture, 40 ns | met | setup +2.304 ns slow, hold +0.025 ns fast | S2 |
+| pclk | 20 ns | met in every mode and corner (inside S2's slack) | S2 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | slow 2.597 ns and 0.585 ns, fast in runs/06_first_full_pass.rst (scripts/check_clock.tcl, all 10,389 sinks with SRAM clock pins); the sign-off's own skew figure is 0.603 ns | S2 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.341 ns of the mean arrival | S2 |
+| clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over | S2 |
+| utilization, base | 52% | 57.4% (1,602,836 um2 of cells in 2,791,587 um2 of rows) | F2 |
+| static IR drop | at most 3% per rail | VDD 0.954% (11.4 mV), VSS 1.471% (17.7 mV), fed at the Integration notes' feed points | S2 |
+| power, workload | none set | 129.5 mW at 135 MHz (clock 59.4 mW, SRAMs 8.6 mW) | S2 |
 | throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | bench, workload run |
 | latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | bench, workload run |
-| planned size | 31,000 cells | 86,221 cells, 83,722 logic (runs/01_first_synthesis.rst) | P3 |
-| cell ceiling | 62,000 planned, 1.5 times for the netlist | 83,722 logic cells | P3 |
-| testbench | every run passes | 12 of 12 runs pass | `signoff --only bench` |
-| coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, and 17 of 20 in control; survivors listed in runs/03_testbench_and_mutants.rst | `signoff --only mutants` |
-| DRC, LVS, antennas | clean | not run | |
+| planned size | 31,000 cells | 86,214 cells, 83,714 logic (runs/01_first_synthesis.rst) | S2 |
+| cell ceiling | 62,000 planned, 1.5 times for the netlist | 83,714 logic cells | S2 |
+| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S2 |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches, no exclusion | S2 |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | S2 |
+| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S2 |
+| DRC, LVS | clean | DRC: 1 marker (M2.b, in signoff/pending); LVS 12 of 12 items pass | S2 |
 
 The planned size of 31,000 cells does not hold for this architecture: four
 lanes with a 12 x 16 product, a 16-step divider and a 16 x 16 factor product
@@ -51,14 +54,14 @@ measured area at 52%, 2,460 x 1,640 um in place of the first 2,100 x 1,400 um
 
 | folder | content |
 |---|---|
-| doc/ | specification, interface, floorplan, design review |
+| doc/ | specification, interface, floorplan, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench, the four-state reset check and the scan shift bench |
 | model/ | bit-exact reference model, vector generator and its checks |
-| tests/cases/ | scenarios generated by model/make_vectors.py, and the floorplan check's bad input |
+| tests/cases/ | scenarios generated by model/make_vectors.py, and the bad inputs of the own checks |
 | constraints/ | one SDC per mode (func, shift, capture) and the scan ports |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | floorplan and scan check, CI steps |
+| scripts/ | own checks (floorplan and scan, clock tree, scan shift, TopMetal2), GDS stream, feed points, CI and sign-off steps |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -74,12 +77,18 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, the four-state reset check, the floorplan and scan check (each with its bad input), and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through placement, the floorplan and scan check, the bad inputs of the floorplan, TopMetal2 and GDS checks, and `signoff run --early` on the placed database |
+| `make signoff` | the level from a clean checkout to GDS, `signoff run signoff/rgs.toml`, and the project's own checks with their bad inputs (scripts/signoff.sh) |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
-| `make check` | holds the placed database to the floorplan and scan targets |
+| `make cts`, `make grt` | clock tree with timing and hold repair, then global route with repair and antenna diodes |
+| `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO on extracted parasitics |
+| `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
+| `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank) |
 | `make reset-check` | four-state Icarus run: no control output unknown after reset (`reset-check-bad` shows it failing without reset) |
-| `make cts`, `make grt` | clock tree with timing and hold repair, then global route (not in CI) |
-| `signoff run signoff/rgs.toml --only design,bench` | the testbench on the RTL |
+| `make scan-shift` | gate-level shift through every scan chain of the final netlist (`scan-shift-bad` cuts a chain) |
+| `make tm2-check` | TopMetal2 spacing (TM2.bR) on the GDS, with the shapes found (`tm2-check-bad` on a layout just past the rule) |
+| `make ir-sources` | the feed points of the static drop, from the final DEF's TopMetal1 straps |
 
 build/ is a scratch folder. A stage is rebuilt when the content of its inputs
-changes.
+changes. Never edit a flow script while its stage runs: OpenROAD reads the
+script as it goes.
