@@ -60,8 +60,8 @@ The tree inside the block starts at the pin, so the top level sees the
 block's insertion delay as the latency from the pin to the registers. The
 insertion delay and skew measured on the routed block are in the run table.
 On the routed base (run S2) the insertion delay over all 10,389 clk_core
-sinks, SRAM clock pins included, is 2.597 ns at the slow corner, with 0.585 ns
-of skew, by ``scripts/check_clock.tcl`` on the flow's own extraction.
+sinks, SRAM clock pins included, is 2.597 ns at the slow corner with 0.585 ns
+of skew, and 1.291 ns with 0.378 ns at the fast corner, by ``scripts/check_clock.tcl`` on the flow's own extraction.
 
 Outline and pins for the final drop
 -----------------------------------

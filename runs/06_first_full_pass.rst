@@ -200,3 +200,58 @@ ECO form dropped a fix of the first: its sink grouping skips leaf nets whose
 loads are not all registers, so the four gated-clock buffers with 16 sinks
 are back over the fanout limit of 8. The misses and their causes are the
 rows of ``signoff/pending``.
+
+Own checks on S2
+----------------
+
+``scripts/signoff.sh`` ran every own check after the sign-off, each with the
+bad input that must fail (``build/signoff/own_checks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on F2
+     - bad input
+   * - floorplan, pins, chains, utilization (``check_floorplan.tcl``)
+     - pass: 57.4%, 228 pins on their sides, 8 chains of 1,482 to 1,483 and 433 flops
+     - a turned bank fails
+   * - insertion and skew (``check_clock.tcl``)
+     - pass: slow 2.597 / 0.585 ns, fast 1.291 / 0.378 ns
+     - a 1.0 ns insertion limit fails
+   * - SRAM output loads (``check_macro_loads.tcl``)
+     - fail: one pin, u_merge[2].u_bank[1] A_DOUT[25], 65.3 / 65.4 / 65.6 fF at slow / typical / fast against 64 fF
+     - a 1 fF limit fails
+   * - scan shift (``scan_shift.py``)
+     - pass: all eight chains at their traced lengths, 10,810 flops, 1,739 cycles
+     - chain 3 cut open fails
+   * - four-state reset check
+     - pass: no control output unknown after reset
+     - a run without reset fails
+   * - TopMetal2 spacing (``check_tm2_spacing.py``)
+     - pass: 0 TopMetal2 shapes in the block's GDS
+     - three shapes just past TM2.bR fail
+   * - GDS stream
+     - pass: every placed master and via in the GDS
+     - a master without GDS fails
+
+::
+
+    signoff: 14 passed, 4 failed
+
+The four failures are the sign-off command (its misses are the rows of
+``signoff/pending``) and the SRAM load check at the three corners. The
+sign-off printed SIGNOFF FAIL because ``signoff/pending`` was written after
+it. Runs with ``--only slack,clocks`` and ``--only electrical`` afterwards
+read the rows, and slack and clocks then reported OPEN.
+
+What failed or was not checked
+------------------------------
+
+- The misses of ``signoff/pending``: setup at the slow corner, slew,
+  capacitance and fanout, scan_out without port buffers, clock-pin slew at
+  the typical corner, one M2.b marker, one SRAM output load, and utilization
+  over 52%.
+- The stricter antenna deck for the SRAM pins was not run, and the SRAM
+  abstracts carry no antenna data.
+- No full sign-off ran with ``signoff/pending`` in place.

@@ -152,6 +152,56 @@ changed, as their record says.
      - \-
      - 1,599,397
      - 57.3%
+   * - R1
+     - G4 database, route stage of 36486c7
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router markers
+     - \-
+     - \-
+   * - F1
+     - R1 after the first ECO form (one round)
+     - final database
+     - -0.240
+     - -0.522
+     - +0.042
+     - 0
+     - \-
+     - 1,601,437
+     - 57.4%
+   * - S1
+     - sign-off on F1
+     - sign-off, every mode and corner
+     - -0.763
+     - \-
+     - +0.030
+     - 0
+     - 1 (M2.b)
+     - 1,601,437
+     - 57.4%
+   * - F2
+     - R1 after the ECO of 36486c7 (two rounds)
+     - final database
+     - -0.193
+     - -0.261
+     - +0.053
+     - 0
+     - \-
+     - 1,602,836
+     - 57.4%
+   * - S2
+     - sign-off on F2, make signoff of 676035f
+     - sign-off, every mode and corner
+     - -0.703
+     - -10.29
+     - +0.025
+     - 0
+     - 1 (M2.b)
+     - 1,602,836
+     - 57.4%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -161,3 +211,6 @@ of the slow and fast corners. Their record is
 ``04_clock_tree_and_global_route.rst``. Rows P4 to G4 are in
 ``05_regions_tree_and_global_route.rst``. G3 was routed on the tree stage of
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
+Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
+extracted timing, S rows the sign-off's, whose slow corner reads about
+0.5 ns worse.

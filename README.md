@@ -27,7 +27,7 @@ miss stands in `signoff/pending` with its figure and cause. The RTL is frozen
 | hold, every mode and corner | met | +0.025 ns worst (fast), +0.083 ns typical, +0.147 ns slow | S2 |
 | shift and capture, 40 ns | met | setup +2.304 ns slow, hold +0.025 ns fast | S2 |
 | pclk | 20 ns | met in every mode and corner (inside S2's slack) | S2 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | slow 2.597 ns and 0.585 ns, fast in runs/06_first_full_pass.rst (scripts/check_clock.tcl, all 10,389 sinks with SRAM clock pins); the sign-off's own skew figure is 0.603 ns | S2 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.597 ns and 0.585 ns slow, 1.291 ns and 0.378 ns fast (scripts/check_clock.tcl over all 10,389 sinks, SRAM clock pins included); the sign-off's own skew figure is 0.603 ns | S2 |
 | port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.341 ns of the mean arrival | S2 |
 | clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over | S2 |
 | utilization, base | 52% | 57.4% (1,602,836 um2 of cells in 2,791,587 um2 of rows) | F2 |
