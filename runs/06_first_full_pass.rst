@@ -242,8 +242,9 @@ bad input that must fail (``build/signoff/own_checks.txt``):
 The four failures are the sign-off command (its misses are the rows of
 ``signoff/pending``) and the SRAM load check at the three corners. The
 sign-off printed SIGNOFF FAIL because ``signoff/pending`` was written after
-it. Runs with ``--only slack,clocks`` and ``--only electrical`` afterwards
-read the rows, and slack and clocks then reported OPEN.
+it. Runs with ``--only slack,clocks,electrical`` and ``--only electrical``
+afterwards read the rows, and slack, clocks and electrical then reported
+OPEN. The drc row was not run again.
 
 What failed or was not checked
 ------------------------------
