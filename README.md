@@ -28,8 +28,9 @@ miss stands in `signoff/pending` with its figure and cause. The RTL is frozen
 | shift and capture, 40 ns | met | setup +2.304 ns slow, hold +0.025 ns fast | S2 |
 | pclk | 20 ns | met in every mode and corner (inside S2's slack) | S2 |
 | clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.597 ns and 0.585 ns slow, 1.291 ns and 0.378 ns fast (scripts/check_clock.tcl over all 10,389 sinks, SRAM clock pins included); the sign-off's own skew figure is 0.603 ns | S2 |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.341 ns of the mean arrival | S2 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.348 ns of the mean arrival | S2 |
 | clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over | S2 |
+| SRAM output loads | within the SRAM tables (64 fF) | one pin at 65.3 to 65.6 fF (scripts/check_macro_loads.tcl fails, in signoff/pending) | S2 |
 | utilization, base | 52% | 57.4% (1,602,836 um2 of cells in 2,791,587 um2 of rows) | F2 |
 | static IR drop | at most 3% per rail | VDD 0.954% (11.4 mV), VSS 1.471% (17.7 mV), fed at the Integration notes' feed points | S2 |
 | power, workload | none set | 129.5 mW at 135 MHz (clock 59.4 mW, SRAMs 8.6 mW) | S2 |
