@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 YOSYS := yosys -q -l
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco finish gds check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco finish gds views check check-bad ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -43,8 +43,14 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.inputs: FORCE
-	$(call inputs,$(DESIGN) $(RTL_FILES) flow/config.tcl flow/synth.tcl)
+# Synthesis reads only the design's top and file list, so the bench's
+# settings in the same file don't rerun the flow
+$(BUILD)/synth.design: FORCE
+	@mkdir -p $(BUILD)
+	@python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(json.dumps({key: d.get(key) for key in ("top", "files", "inc")}))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/synth.inputs: $(BUILD)/synth.design FORCE
+	$(call inputs,$(BUILD)/synth.design $(RTL_FILES) flow/config.tcl flow/synth.tcl)
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(YOSYS) $(BUILD)/logs/synth.log -c flow/synth.tcl
 	@cat $(BUILD)/reports/synth_units.txt
@@ -108,7 +114,12 @@ $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	@cat $(BUILD)/reports/finish_summary.txt
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
-	klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+	klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd tech_lef=$(BUILD)/kit/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/gds.log
+
+# Hand-off views: GDS, netlist, LEF abstract, Liberty and SPEF per corner,
+# SDC per mode, each read back by its consumer
+views: $(BUILD)/final.gds
+	bash scripts/views.sh $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/views
 
 # The stream must reject a layout with a master that has no GDS
 .PHONY: gds-bad
@@ -116,16 +127,48 @@ gds-bad:
 	bash tests/cases/gds_missing_cell/check.sh $(BUILD)/gds_check
 
 check: $(BUILD)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|FLAG)|check_floorplan'
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|INFO)|check_floorplan'
 
-# The check must reject a bank turned the wrong way
+# The check must reject a bank turned the wrong way, a merge cell north of
+# its banks and a final utilization outside 52% +/- 1
 check-bad: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/check_floorplan_rotated_macro.tcl > $(BUILD)/logs/check_bad.log 2>&1
 	@if RGS_CHECK_DB=$(BUILD)/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
 	  echo "check-bad: the rotated bank passed the check"; exit 1; fi
 	@grep -q '^FAIL  orientation' $(BUILD)/logs/check_bad.log || { echo "check-bad: no orientation failure"; exit 1; }
+	$(OPENROAD) tests/cases/check_floorplan_merge_cell.tcl >> $(BUILD)/logs/check_bad.log 2>&1
+	@if RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/stray_merge_cell.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "check-bad: the stray merge cell passed the check"; exit 1; fi
+	@grep -q '^FAIL  merge_cells' $(BUILD)/logs/check_bad.log || { echo "check-bad: no merge_cells failure"; exit 1; }
+	$(OPENROAD) tests/cases/check_floorplan_utilization.tcl >> $(BUILD)/logs/check_bad.log 2>&1
+	@if RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/rows_cut.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "check-bad: the cut rows passed the check"; exit 1; fi
+	@grep -q '^FAIL  utilization' $(BUILD)/logs/check_bad.log || { echo "check-bad: no utilization failure"; exit 1; }
 	@grep '^FAIL' $(BUILD)/logs/check_bad.log
 	@echo "check-bad: rejected as expected"
+
+# The merge's forwarding window is never written (proof on the whole block),
+# and the proof must fail on a wrong assertion
+.PHONY: formal
+formal:
+	@mkdir -p $(BUILD)/logs
+	cd formal && sby -f --sequential --prefix $(abspath $(BUILD))/formal merge_forward.sby > $(abspath $(BUILD))/logs/formal.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/formal.log; echo "formal: merge_forward failed"; exit 1; }
+	@grep -E 'DONE \((PASS|FAIL)' $(BUILD)/logs/formal.log || true
+	@echo "formal: merge_forward passed"
+
+# The proof must fail once the forwarding window is moved a cycle later
+.PHONY: formal-bad
+formal-bad:
+	@rm -rf $(BUILD)/formal_bad && mkdir -p $(BUILD)/formal_bad $(BUILD)/logs
+	cp -r formal rtl $(BUILD)/formal_bad/
+	sed -i 's/(old_pending\[0\] || old_pending\[1\])/(old_pending[1] || old_pending[2])/' $(BUILD)/formal_bad/rtl/rgs_merge.sv
+	@grep -q 'old_pending\[1\] || old_pending\[2\]' $(BUILD)/formal_bad/rtl/rgs_merge.sv || { echo "formal-bad: the window was not moved"; exit 1; }
+	@if (cd $(BUILD)/formal_bad/formal && sby -f --prefix $(abspath $(BUILD))/formal_bad/run merge_forward.sby merge) > $(BUILD)/logs/formal_bad.log 2>&1; then \
+	  echo "formal-bad: the moved window passed"; exit 1; fi
+	@grep -q 'DONE (FAIL' $(BUILD)/logs/formal_bad.log || { tail -5 $(BUILD)/logs/formal_bad.log; echo "formal-bad: no failed proof"; exit 1; }
+	@grep 'Assert failed' $(BUILD)/logs/formal_bad.log | head -2
+	@echo "formal-bad: rejected as expected"
 
 # Landing checks
 ci:

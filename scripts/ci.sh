@@ -36,6 +36,8 @@ mkdir -p build/ci
 step model python3 model/check_model.py
 step vectors python3 model/rgs_model.py $(dirname tests/cases/*/counts.hex)
 step function signoff_step build/ci/function --only lock,design,bench,mutants,coverage
+step formal make BUILD="$build" formal
+step formal-bad-input make BUILD="$build" formal-bad
 step reset-check make BUILD="$build" reset-check
 step reset-check-bad-input make BUILD="$build" reset-check-bad
 step flow make BUILD="$build" THREADS="$threads" place

@@ -1,0 +1,17 @@
+// Behaviour of the kit's latch clock gate, for the proofs only
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
