@@ -548,6 +548,39 @@ def reset_half(rng, root, name, set_words):
     write_scenario(root, scenario)
 
 
+def seam(rng, root):
+    # Single-bin spikes and a two-tap filter put each candidate exactly where we want it. In one group of four
+    # bins, the first candidate lies within SEPARATION of the open target and is weaker, so it is dropped, and the
+    # second lies SEPARATION to SEPARATION + 2 bins away and opens a target of its own. Bit 3 of the open target's
+    # bin is clear, so a wrong bit 3 in that distance would put the second candidate inside SEPARATION.
+    sets = [registers(shots=60000, min_count=0xFFFFF, filter=0x4000_0000, threshold=1, separation=9)]
+    scenario = Scenario("seam", [0x1000_1000] * 256, sets)
+    separation = scenario.settings[0].separation
+    gate = 3
+    base = model.GATE_STEP * gate
+    layouts = [
+        (164, 172, 174, (400, 100, 200)),
+        (166, 173, 175, (400, 100, 200)),
+        (164, 172, 175, (400, 100, 200)),
+        (164, 172, 174, (300, 100, 400)),
+    ]
+    counts = empty_counts()
+    for pixel, (opened, dropped, second, heights) in enumerate(layouts):
+        for candidate, height in zip((opened, dropped, second), heights):
+            counts[gate][pixel][candidate + 1 - base] = height
+    scenario.add_tile(counts, 0)
+
+    for pixel, (opened, dropped, second, _) in enumerate(layouts):
+        _, _, peaks = pixel_trace(scenario, counts, pixel, 0)
+        require(dropped // 4 == second // 4 and not opened & 8, "seam", "pixel %d layout" % pixel)
+        require(dropped - opened < separation <= second - opened < separation + 8, "seam", "pixel %d distances" % pixel)
+        require(peaks.candidates == [opened, dropped, second], "seam",
+                "pixel %d candidates %s" % (pixel, peaks.candidates))
+        require(peaks.targets == [opened, second], "seam", "pixel %d targets %s" % (pixel, peaks.targets))
+
+    write_scenario(root, scenario)
+
+
 def random_settings(rng, edge):
     def pick(width, edges):
         if rng.random() < edge:
@@ -606,6 +639,7 @@ SCENARIOS = {
     "reset_a": (lambda rng, root: reset_half(rng, root, "reset_a", registers(threshold=0x2000)), 6),
     "reset_b": (lambda rng, root: reset_half(rng, root, "reset_b", registers(shots=1200, threshold=0x3000, separation=5)), 7),
     "random": (random_case, 8),
+    "seam": (seam, 9),
 }
 
 

@@ -1635,7 +1635,20 @@ module rgs_tb;
     point = cursor;
     note($sformatf("core reset at beat %0d, %0d return beats seen", cursor, returns_taken));
     #(100.0);
+
+    // The pclk side leaves reset through its own two-flop synchronizer and CORE_UP passes a second one, so a
+    // STATUS read taken at the fourth pclk edge after the release still sees the core in reset.
+    while (apb_busy) begin
+      @(negedge pclk);
+    end
+    @(posedge pclk);
+    #(0.2 * pclk_period);
     release_core_reset();
+    wait_pclk(3);
+    apb_read(STATUS_ADDRESS, no_waits, 0, value, error);
+    if (value[CORE_UP] !== 1'b0) begin
+      fail("STATUS.CORE_UP reads 1 at the fourth pclk edge after the core reset is released");
+    end
     wait_core_up();
     check_status("after core reset", 1'b1);
     check_settings("after core reset");
@@ -1983,7 +1996,10 @@ module rgs_tb;
       "backpressure": test_backpressure();
       "apb": test_apb();
       "commit": test_commit();
-      "overlap": test_plain("overlap", 0, 0);
+      "overlap": begin
+        test_plain("overlap", 0, 0);
+        test_plain("seam", 0, 0);
+      end
       "empty": test_plain("empty", 15, 10);
       "framing": test_framing();
       "resets": test_resets();
