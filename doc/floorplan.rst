@@ -1,22 +1,38 @@
 Range-gate stitcher: floorplan
 ==============================
 
-The block is a 2,460 x 1,640 um rectangle (3:2) with twelve SRAMs. Data enters
-on the west edge, flows east through the correction lanes and the four bank
-channels, and leaves on the east edge. The floorplan is built by
+The block is a 2,548.80 x 1,699.20 um rectangle (3:2) with twelve SRAMs.
+Data enters on the west edge, flows east through the correction lanes and the
+four bank channels, and leaves on the east edge. The floorplan is built by
 ``flow/floorplan.tcl``, which finds every macro by its master and instance
 name, so the same script serves every netlist of the design.
 
 Outline and rows
 ----------------
 
-The core keeps a margin of 15.36 um on the west and east sides and 15.12 um at
-the bottom, which leaves room for the pins and for the supply straps to turn
-at the edge. Rows are 3.78 um tall and sites 0.48 um wide. We use 425 rows,
-so the core is 2,429.28 x 1,606.50 um. Rows are cut 5 um around every macro
-(the halo), so a cell can sit within 5 um of an SRAM pin.
+The die is 5,310 sites of 0.48 um wide, so its 3:2 ratio is exact. The core
+keeps a of 15.36 um on the west and east sides and 15.12 um at the bottom, which
+leaves room for the pins and for the supply straps to turn at the edge.
+Rows are 3.78 um tall, and the 441 rows make a core of 2,518.08 x 1,666.98 um
+with 17.10 um left above it. Rows are cut 5 um around every macro (the halo),
+so a cell can sit within 5 um of an SRAM pin. The outline and the pins are
+frozen for both revisions of the block, the base and the final drop.
 
-The core height is set by the bank column, described below:
+The size comes from the cell area. The routed base (run F2 in runs/) holds
+1,602,836 um2 of standard cells, about 1.60 mm2, so the rows must cover about
+3.08 mm2 for the specification's 52%. The macros, their halos and the rows
+cut around them take about 1.11 mm2 more, so the core needs about 4.19 mm2.
+We rounded that up to a die that is exactly 3:2 and a whole number of sites
+wide, with the margins above. The 2,548.80 x 1,699.20 um die gives a core of
+4.20 mm2. One more row (442) would leave only 13.32 um above the core.
+
+The outline was first drawn at 2,100 x 1,400 um, which the bank column alone
+set, and then at 2,460 x 1,640 um from the placed cell area of run P3. The
+clock tree and the repairs then added about 0.16 mm2, and the routed base
+stood at 57.4% in that outline, so the present outline is sized from the
+routed base instead.
+
+The bank column, described below, must fit in the core height:
 
 .. list-table::
    :header-rows: 1
@@ -37,21 +53,18 @@ The core height is set by the bank column, described below:
      -
      - 1,347.14
 
-This leaves 129.7 um between the column and the core edge at the top and at the
-bottom. The outline was first drawn at 2,100 x 1,400 um, which the column
-alone set, for a block of 31,000 cells. The placed design holds 1.44 mm2 of
-cells (run P3 in runs/), so the rows must cover about 2.79 mm2 for 52%, and
-the macros with their halos take 1.11 mm2 more. That gives 3.90 mm2 of core
-and the 2,460 x 1,640 um die. The width follows from the 3:2 outline, and it
-gives the west region and the east strip the widths derived below.
+This leaves 159.92 um between the column and the core edge at the top and at
+the bottom. The width follows from the 3:2 outline, and it gives the west region
+and the east strip the widths derived below.
 
 Utilization is the standard cell area (scan flops, tree and repair buffers
 included, no fill) over the area of the rows that remain once the macros and
-their halos are taken out. With this outline the rows cover 2,791,587 um2. The
-specification's 52% for the base netlist is therefore about 1,451,600 um2 of
-cells, and the final drop's 56% about 1,563,300 um2.
-``scripts/check_floorplan.tcl`` fails a placed database above 60% and flags
-one below 45%.
+their halos are taken out. With this outline the rows cover 3,086,538 um2 (as
+cut in the floorplan database). The specification's 52% for the base netlist
+is therefore about 1,605,000 um2 of cells, and the final drop's 56% about
+1,728,500 um2. ``scripts/check_floorplan.tcl`` holds the final database to
+52% within one point and only reports the figure at placement, before the tree
+and the repairs.
 
 Tracks are on the cells' grid: 0.48 um for vertical and 0.42 um for horizontal
 tracks on Metal1 to Metal5, which matches the technology LEF's pitches and the
@@ -62,8 +75,11 @@ Macros
 
 Every SRAM has its pins along the bottom edge on Metal2 and blocks Metal1 to
 Metal4, so a macro is a wall for vertical wiring. Each macro is therefore
-turned so that its pin edge faces the logic it talks to. Positions are snapped
-by ``place_macro`` to the routing tracks and the manufacturing grid.
+turned so that its pin edge faces the logic it talks to. ``place_macro`` moves
+each macro east until its first Metal2 pin sits on a track, by less than one
+track pitch (0.48 um). The west-edge SRAMs asked for at x = 15.36 um, for
+example, stand at x = 15.78 um. The origins as placed are in the tables under
+Pins.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +109,12 @@ by ``place_macro`` to the routing tracks and the manufacturing grid.
 Bank column
 ~~~~~~~~~~~
 
-The eight banks stand in one column whose west edge is at x = 1,030.5 um, so
-its centre (1,422.7 um) lies east of the die centre. Lane 0's pair is at the
-top and lane 3's at the bottom. In each pair, bank j of tile buffer 1 is
-upright above channel j and bank j of tile buffer 0 is mirrored below it, so
-both pin rows face the channel. Two pairs meet back to back, where neither has
-pins.
+The eight banks stand in one column whose west edge is at x = 1,209.06 um, so
+its centre (1,601.30 um) lies east of the die centre (1,274.40 um). Lane 0's
+pair is at the top and lane 3's at the bottom. In each pair, bank j of tile
+buffer 1 is upright above channel j and bank j of tile buffer 0 is mirrored
+below it, so both pin rows face the channel. Two pairs meet back to back,
+where neither has pins.
 
 A channel is 90.72 um tall. It holds what must sit at the pins: the capture
 flops on both banks' A_DOUT (128), the write data, address and control
@@ -111,11 +127,11 @@ channel's west mouth, and the peak engine's read data leaves at its east end.
 West region and east strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The west region is the 1,104.8 um between the core's west edge and the bank
+The west region is the 1,193.6 um between the core's west edge and the bank
 column. The staging SRAMs face each other across the 90.72 um ingest channel
 at mid-height, right behind the histogram pins. The lanes belong east of them,
 each near the west mouth of its channel. The coefficient SRAMs lie along the
-north and south core edges, facing the lanes, and leave 320 um between
+north and south core edges, facing the lanes, and leave about 409 um between
 themselves and the column. The APB slave uses that gap on the north side,
 under the APB pins.
 
@@ -126,14 +142,15 @@ peak engine in the strip and the gain unit in a 340 um wide band that ends
 before legalization. Without them both units were spread over both sides of
 the column, and their nets overflowed it. The peak engine has 0.44 mm2
 of cells, so at 52% it needs about 0.84 mm2 of rows, and the strip gives
-0.87 mm2.
+0.90 mm2.
 
 Pins
 ----
 
 Pins sit on Metal3 on the west and east edges and on Metal2 on the north and
 south edges. Each side's pins are placed in order at a fixed pitch and centred
-on the logic they serve.
+on the logic they serve. A pin is 1.2 um deep into the block and 0.3 um wide,
+and it touches the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -144,24 +161,36 @@ on the logic they serve.
      - pitch (um)
    * - west
      - hist_data, hist_valid, hist_last, hist_ready, clk_core, core_rst_n
-     - mid-height (699.3 um)
+     - core mid-height (y = 848.61 um)
      - 4.2
    * - east
      - ret_data, ret_valid, ret_last, ret_ready
-     - mid-height (699.3 um)
+     - core mid-height (y = 848.61 um)
      - 4.2
    * - north
      - apb_*, pclk, presetn
-     - x = 915 um, between the north coefficient SRAM and the column
+     - x = 1,004.40 um, between the north coefficient SRAM and the column
      - 2.4
    * - south
      - scan_in[i] and scan_out[i]
-     - x = 15.36 + (i + 0.5) x 258.66 um, one pair per chain
+     - x = 15.36 + (i + 0.5) x 314.76 um, one pair per chain
      - 4.8
    * - south
      - test_mode, scan_en
-     - core centre
+     - core centre (x = 1,274.40 um)
      - 4.8
+
+``place_pin`` then moves every pin to the nearest track of its layer (0.42 um
+on Metal3, 0.48 um on Metal2), and a pin halfway between two tracks goes up or
+east. The first west pin (hist_data[0]) is asked for at y = 739.41 um and
+lands at y = 739.62 um, for example. Every west and east pin moves by 0.21 um
+in this way, because the mid-height is halfway between two Metal3 tracks.
+
+The tables below are generated from ``flow/floorplan.tcl`` and the SRAM LEFs
+by ``scripts/pin_table.py``, with the same rules and the same track
+snapping. They give the outline, the macros and every pin as placed.
+
+.. include:: pins.rst
 
 Power grid
 ----------
@@ -220,9 +249,9 @@ SRAM clock pins sit at the middle of each macro's bottom edge. They are taken
 off the net while the tree is built, and each then joins the nearest leaf
 net of flops that still has room, so the SRAMs are on the register tree and
 not on a separate macro tree. Insertion delay must stay at most 3.0 ns and
-skew within 0.6 ns at every corner, over flops and SRAM clock pins. The farthest sinks from the pin are the east strip's flops, about
-2,000 um east and up to 700 um north or south, about 2.7 mm of wire along the
-tree.
+skew within 0.6 ns at every corner, over flops and SRAM clock pins. The
+farthest sinks from the pin are the east strip's flops, 2,000 to 2,530 um east
+and up to 830 um north or south, up to about 3.4 mm of wire along the tree.
 
 pclk enters on the north edge over the APB slave, so its tree is small.
 

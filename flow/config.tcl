@@ -6,8 +6,68 @@ set reports $build/reports
 file mkdir $reports
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
+file mkdir $build/kit
+
+# Technology LEF
+# The kit's Via2 to Via4 give the lower metal 0.01 um either side of the
+# cut (0.21 um pads), 5 nm wider than a minimum wire, though V2.c asks only
+# 0.005 um. Where such a pad sat 20 nm above a Via1 pad on a jogged wire,
+# the two 5 nm steps made an M2.b corner spacing of 0.2099 um, which the
+# router's rules can't see. A run-time copy draws those sides at the wire's
+# 0.20 um and renames each via it changes (suffix _n), so that a reader
+# given the kit's LEF fails on the names instead of drawing wide pads.
+proc narrow_via_pads {original copy} {
+  set file [open $original]
+  set lines [split [read $file] "\n"]
+  close $file
+  set result {}
+  set via ""
+  set changed 0
+  foreach line $lines {
+    if {$via eq "" && [regexp {^\s*Via\s+(Via[234]_\S+)\s+DEFAULT} $line -> via]} {
+      set lower "Metal[string index $via 3]"
+      set layer ""
+      set block [list $line]
+      set narrowed 0
+      continue
+    }
+    if {$via eq ""} {
+      lappend result $line
+      continue
+    }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {$layer eq $lower && [regexp {^(\s*RECT\s+)(.*);\s*$} $line -> head numbers]} {
+      set values {}
+      foreach value $numbers {
+        if {abs(abs($value) - 0.105) < 1e-9} {
+          set value [expr {$value < 0 ? -0.1 : 0.1}]
+          incr narrowed
+        }
+        lappend values $value
+      }
+      set line "$head[join $values " "] ;"
+    }
+    lappend block $line
+    if {[regexp "^\\s*END\\s+$via\\s*$" $line]} {
+      if {$narrowed} {
+        set block [lreplace $block 0 0 [regsub $via [lindex $block 0] ${via}_n]]
+        set block [lreplace $block end end [regsub $via [lindex $block end] ${via}_n]]
+        incr changed
+      }
+      set result [concat $result $block]
+      set via ""
+    }
+  }
+  if {!$changed} {
+    error "narrow_via_pads: no via changed in $original"
+  }
+  set file [open $copy w]
+  puts -nonewline $file [join $result "\n"]
+  close $file
+}
+set tech_lef $build/kit/sg13g2_tech.lef
+narrow_via_pads $platform/lef/sg13g2_tech.lef $tech_lef
 
 set macro_masters {
   RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -16,10 +76,9 @@ set macro_masters {
 }
 
 # SRAM views
-# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+# The platform's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
 # library whose unit is 1 pF, which stops repair (RSZ-0169). Its load tables
 # end at 0.064 pF, so the flow reads a run-time copy with that limit.
-file mkdir $build/kit
 proc sram_view {master corner} {
   set original $::platform/lib/${master}_$corner.lib
   set copy $::build/kit/${master}_$corner.lib
@@ -76,9 +135,11 @@ set scan_swap {
 }
 
 # Floorplan figures that the check also holds the layout to
+# The final database must stand at 52% within one point (Floorplan, Outline
+# and rows); the placed one is only reported.
 set macro_halo 5.0
-set utilization_max 60.0
-set utilization_low 45.0
+set utilization_target 52.0
+set utilization_tolerance 1.0
 
 proc read_physical {} {
   read_lef $::tech_lef
@@ -183,6 +244,12 @@ proc check_supplies {stage} {
 # setRC.tcl's via values (2 ohm) are for estimates and can reach the
 # database, so they are put back before extraction.
 proc extract_routed {} {
+  set_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+}
+
+proc set_cut_resistances {} {
   set file [open $::tech_lef]
   set layer ""
   set cut 0
@@ -196,7 +263,165 @@ proc extract_routed {} {
     }
   }
   close $file
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
 }
 
+
+# Corner parasitics
+# The sign-off extracts once and scales every capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one, resistance unchanged. The flow does
+# the same to its own extraction (a copy of the SPEF with C_UNIT scaled), and
+# to the estimates of placement and global route.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc write_corner_spefs {spef} {
+  set root [file rootname $spef]
+  foreach {corner scale} $::corner_cap_scale {
+    set input [open $spef]
+    set output [open ${root}_$corner.spef w]
+    fconfigure $input -translation binary -buffersize 4000000
+    fconfigure $output -translation binary -buffersize 4000000
+    set header 1
+    while {[gets $input line] >= 0} {
+      if {$header && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$header} {
+      error "write_corner_spefs: no C_UNIT line of 1 PF in $spef"
+    }
+  }
+}
+
+proc read_corner_spefs {spef} {
+  set root [file rootname $spef]
+  foreach {corner scale} $::corner_cap_scale {
+    read_spef -corner $corner ${root}_$corner.spef
+  }
+}
+
+# Estimates with the platform's layer values, each capacitance scaled for its
+# corner, and the technology LEF's cut resistances in place of setRC.tcl's
+proc set_corner_rc {} {
+  source $::platform/setRC.tcl
+  set layers {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+  }
+  foreach {corner scale} $::corner_cap_scale {
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# Clock nets over the fanout limit or spread apart
+# The tree builder gives a gated clock with 16 sinks a single buffer, and a
+# small gated clock whose sinks lie at both ends of the die a single leaf net
+# 1.4 mm long (222 ps of slew at its far sinks). The loads of such a net are
+# grouped by place, at most 8 within 150 um, and each group gets its own
+# sg13g2_buf_8 at its centre, so every load of the net gets the same extra
+# stage. A net is split when its driver has more than 8 loads of any kind,
+# or when all its loads are sinks (registers, gates, SRAMs) and lie apart.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_sink_groups {loads} {
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $y $x $iterm]
+  }
+  set groups {}
+  set group {}
+  set group_x 0
+  set group_y 0
+  foreach entry [lsort -integer -index 0 $placed] {
+    lassign $entry y x iterm
+    if {[llength $group] && ([llength $group] == 8 || abs($x - $group_x) + abs($y - $group_y) > 150000)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set group_x $x
+      set group_y $y
+    }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc split_clock_nets {block tag} {
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $driver_master] && $driver_master ne "sg13g2_slgcp_1"} continue
+    set loads {}
+    set sinks_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set sinks_only 0
+      }
+      lappend loads $iterm
+    }
+    if {![llength $loads] || (!$sinks_only && [llength $loads] <= 8)} continue
+    set groups [clock_sink_groups $loads]
+    if {[llength $groups] > 1} {
+      lappend split $net $groups
+    }
+  }
+
+  # The buffers are made in the database directly, because insert_buffer
+  # stops (SIGFPE in the legalizer) before the session has legalized anything.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach {net groups} $split {
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set group_net [odb::dbNet_create $block clknet_${tag}_split_$index]
+      $group_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_${tag}_split_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts "$tag: clock net [$net getName] split into [llength $groups] groups"
+  }
+  return [expr {[llength $split] / 2}]
+}

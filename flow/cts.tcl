@@ -3,7 +3,7 @@ source flow/config.tcl
 read_corners
 read_db $build/place.odb
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -22,14 +22,20 @@ foreach inst [$block getInsts] {
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster
-# takes at most 8 sinks. Buffers 250 um apart on the trunks gave the least
+# takes at most 8 sinks. Leaf buffers are sg13g2_buf_4: a leaf of 8 sinks
+# within 50 um is about 43 fF, and sg13g2_buf_16 there (17 fF of input each)
+# loaded every level above for nothing. On the same placement buf_4 leaves
+# cut the tree's area by 48,000 um2 (1.6 points of utilization), the typical
+# clock-pin slew from 200 to 121 ps and the typical skew from 0.617 to
+# 0.544 ns, with the same 1,732 buffers on clk_core. Buffers 250 um apart on the trunks gave the least
 # skew on the placement with the unit regions (0.47 ns at the slow corner,
 # against 0.61 ns at 300 um and 0.69 ns at 350 um). Clock nets keep the
 # default rule to avoid the repair stop (ODB-0445) that a tree with rules can
 # cause here.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
@@ -102,6 +108,9 @@ foreach {pin root} $sram_clocks {
 close $file
 puts [exec cat $reports/cts_sram_clocks.txt]
 
+# Gated clocks over the fanout limit or spread apart
+split_clock_nets $block cts
+
 # Propagated clocks
 # The port budgets count from the mean arrival at the registers, which the
 # constraints measure once the tree is built, so they are read again.
@@ -129,7 +138,7 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 3}
 tee -file $reports/cts_before_repair.txt -append {report_worst_slack -min -digits 3}

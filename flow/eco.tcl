@@ -12,16 +12,15 @@ switch $::env(RGS_ECO_ROUND) {
 read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Parasitics
-# flow/extract.tcl wrote them from the input in a session of its own.
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/$eco_input.spef
-}
+# flow/extract.tcl wrote them from the input in a session of its own, with
+# the sign-off's capacitance scale at each corner.
+read_corner_spefs $build/$eco_input.spef
 
 proc slack_summary {file_name} {
   set file [open $file_name w]
@@ -93,106 +92,15 @@ remove_fillers
 # (0.476 ns against 0.6 ns at the slow corner) and keep SRAM outputs inside
 # their tables (0.064 pF).
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.06 -verbose
 set_dont_use $dont_use_cells
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 
-# Clock leaf nets over the fanout limit or spread apart
-# The tree builder gives a gated clock with 16 sinks a single buffer, and a
-# small gated clock whose sinks lie at both ends of the die a single leaf net
-# 1.4 mm long (222 ps of slew at its far sinks). Such sinks are grouped by
-# place, at most 8 within 150 um, and each group gets its own sg13g2_buf_8 at
-# its centre, so every sink of the net gets the same extra stage.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc sink_groups {loads} {
-  set placed {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend placed [list $y $x $iterm]
-  }
-  set groups {}
-  set group {}
-  set group_x 0
-  set group_y 0
-  foreach entry [lsort -integer -index 0 $placed] {
-    lassign $entry y x iterm
-    if {[llength $group] && ([llength $group] == 8 || abs($x - $group_x) + abs($y - $group_y) > 150000)} {
-      lappend groups $group
-      set group {}
-    }
-    if {![llength $group]} {
-      set group_x $x
-      set group_y $y
-    }
-    lappend group $iterm
-  }
-  if {[llength $group]} {
-    lappend groups $group
-  }
-  return $groups
-}
-
-set split {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  set loads {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match sg13g2_*dfrbp* [$master getName]]} {
-      set leaf 0
-    }
-    lappend loads $iterm
-  }
-  if {!$leaf || ![llength $loads]} continue
-  set groups [sink_groups $loads]
-  if {[llength $groups] > 1} {
-    lappend split $net $groups
-  }
-}
-# The buffers are made in the database directly, because insert_buffer stops
-# (SIGFPE in the legalizer) before the session has legalized anything.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set group_index 0
-foreach {net groups} $split {
-  set net_name [$net getName]
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set group_net [odb::dbNet_create $block clknet_${round_name}_split_$group_index]
-    $group_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_${round_name}_split_$group_index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr group_index
-  }
-  puts "eco: clock net $net_name split into [llength $groups] groups"
-}
+# Clock nets over the fanout limit or spread apart
+split_clock_nets $block $round_name
 detailed_placement
 global_connect
 

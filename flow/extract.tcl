@@ -5,3 +5,4 @@ source flow/config.tcl
 read_db $::env(RGS_EXTRACT_DB)
 extract_routed
 write_spef $::env(RGS_EXTRACT_SPEF)
+write_corner_spefs $::env(RGS_EXTRACT_SPEF)

@@ -18,9 +18,8 @@ write_verilog $build/final.v
 # Parasitics
 extract_routed
 write_spef $build/final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/final.spef
-}
+write_corner_spefs $build/final.spef
+read_corner_spefs $build/final.spef
 
 # Reports
 set file [open $reports/finish_summary.txt w]

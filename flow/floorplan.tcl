@@ -10,15 +10,16 @@ read_constraints constraints/rgs_func.sdc
 remove_buffers
 
 # Outline
-# The die is 3:2 and the core keeps a 15 um margin for pins and grid. The
-# size comes from the measured cell area at 52% (Floorplan, Outline and rows).
-# Rows are 3.78 um, so 425 rows give a core 1606.5 um tall.
-set die_width 2460.0
-set die_height 1640.0
+# The die is exactly 3:2, 5,310 sites wide, and the core keeps a 15 um
+# margin for pins and grid. The size comes from the routed base's cell area
+# at 52% (Floorplan, Outline and rows). Rows are 3.78 um, so 441 rows give a
+# core 1,666.98 um tall.
+set die_width 2548.80
+set die_height 1699.20
 set core_left 15.36
 set core_bottom 15.12
 set core_right [expr {$die_width - $core_left}]
-set core_top [expr {$core_bottom + 425 * 3.78}]
+set core_top [expr {$core_bottom + 441 * 3.78}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] -site CoreSite
 

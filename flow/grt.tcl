@@ -4,7 +4,7 @@ read_corners
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -33,13 +33,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 
 # Hold repair with scan_en free, so that shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
 unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 set_dont_use $dont_use_cells
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 detailed_placement

@@ -3,7 +3,7 @@ source flow/config.tcl
 read_corners
 read_db $build/pdn.odb
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -99,6 +99,67 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# SRAM capture flops at their pins
+# Each A_DOUT drives one flop. It is put at the pin, in the first row clear
+# of the halo, so that the SRAM sees one short load (its tables end at
+# 64 fF); the legalizer spreads each bank's 64 flops along its edge.
+set row_height 3780
+set halo [expr {int($macro_halo * $micron)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set facing_down [expr {[$inst getOrient] eq "R0"}]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set flop [[lindex $loads 0] getInst]
+    if {![[$flop getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$flop getMaster] getWidth]
+    if {$facing_down} {
+      set y [expr {[$box yMin] - $halo - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    $flop setLocation [expr {$pin_x - $width / 2}] $y
+    incr moved
+  }
+}
+puts "place: $moved SRAM capture flops put at their pins"
+
+# Clock gates at their registers
+# Each gate goes to the centre of the registers that it clocks, so that the
+# tree below it stays short. One coefficient write gate stood 1.3 mm from
+# its SRAM's write registers in an earlier run.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 write_db $build/place_global.odb
 
 # Scan chains
@@ -114,7 +175,7 @@ puts [exec cat $reports/place_chains.txt]
 # again for timing repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

@@ -145,6 +145,34 @@ proc sync_second_stage {inst} {
   return ""
 }
 
+# A net left without loads loses its driver, back through buffers to a tie
+proc remove_dead_driver {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      return
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[is_buffer $inst]} {
+        set next [[$inst findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+      } elseif {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Stitch the chains
 # Flops are split by clock, clk_core into seven strips of equal flop count
 # from west to east. Each chain runs north along the west half of its strip
@@ -249,29 +277,24 @@ proc stitch_chains {block report} {
       }
     }
 
-    # The RTL ties scan_out low, and the chain's last flop takes over the port
+    # The RTL ties scan_out low. The port's old driver goes (with its tie
+    # and the port buffer on it), and the chain's last flop drives the port
+    # through a buffer of its own at the pin.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
       $port disconnect
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {!$loads && ![llength [$old getBTerms]]} {
-        foreach iterm [$old getITerms] {
-          set inst [$iterm getInst]
-          $iterm disconnect
-          if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        odb::dbNet_destroy $old
-      }
+      remove_dead_driver $old
     }
-    $port connect $net
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
     set clock [expr {$chain < 7 ? "clk_core" : "pclk"}]
     puts $file [format "%-6d %-9s %7d %14d %14.0f" $chain $clock $flops $pairs [expr {$length / 1000.0}]]
   }

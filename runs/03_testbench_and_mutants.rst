@@ -76,3 +76,46 @@ synchronizers and one branch of ingest's skid register::
 
 The test_mode branches belong to the scan simulation, which is not written
 yet.
+
+Survivors answered after RTL freeze
+-----------------------------------
+
+Two more survivors now have tests, and the other five were read against the
+specification and are equivalent at the ports. The run on 2c87421
+(``signoff run --only mutants``) gives 28 of 30, two of them replaced by the
+command's own proofs, and 17 of 20 in control logic.
+
+- ``rgs_sync.sv:13`` (``u_core_reset_pclk_sync`` first stage stuck at 1) is
+  killed. The resets run releases the core reset 0.2 pclk periods after a
+  pclk edge and reads STATUS at the fourth pclk edge after it, where CORE_UP
+  must still be 0: the pclk side leaves reset through two flops and CORE_UP
+  then passes its own synchronizer (Specification, Resets).
+- ``rgs_peak.sv:572`` is killed by the new seam scenario, which the overlap
+  run streams after its own tiles: four pixels, each with an open target
+  whose bin has bit 3 clear, a weaker dropped candidate, and a second
+  candidate in the same group of four bins 9 to 11 bins away, with a
+  SEPARATION of 9.
+
+The five left are listed as survivors with the reason each changes no port:
+
+- ``rgs_sram_256x64.sv:13`` (A_REN stuck at 1 in ``u_merge[1].u_bank[0]``)
+  only refreshes the macro's read register on a write. Both readers sample
+  the capture flops two edges after their own read, the peak engine never
+  reads the buffer being written, and forwarding is proved unreachable.
+- ``rgs_staging.sv:222`` (write valid stuck at 1 for staging SRAM 0) writes
+  only while SRAM 0 is free, rewriting the last beat with its own data, or
+  zeros after reset that the next gate 0 overwrites before any read.
+- ``rgs_coef.sv:89`` (a factor write also reads) refreshes the capture
+  register after a write, which the lanes and the register file do not use.
+- ``rgs_ingest.sv:189`` (settings gate open while the beat count is 0)
+  reloads the same tile settings between tiles, and staging reads them only
+  at a tile's first gate-0 beat.
+- ``rgs_staging.sv:275`` (``access_valid`` without reset) takes the reset
+  value of ``request_valid`` on the first clock edge, since the clock runs
+  for at least 13 cycles during reset.
+
+The merge's two forwarding branches are now proved unreachable on the whole
+block by ``formal/merge_forward.sby`` (``make formal``; ``make formal-bad``
+moves the window a cycle later, and the proof of the merge task then
+fails). They stand as a coverage exclusion in ``signoff/rgs.toml`` with
+that reason.

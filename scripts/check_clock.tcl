@@ -11,6 +11,12 @@ set skew_max [expr {[info exists ::env(RGS_SKEW_MAX)] ? $::env(RGS_SKEW_MAX) : 0
 switch $corner {
   slow { set libs $slow_libs }
   fast { set libs $fast_libs }
+  typ {
+    set libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+    foreach master $macro_masters {
+      lappend libs [sram_view $master typ_1p20V_25C]
+    }
+  }
   default { error "check_clock: no corner $corner" }
 }
 foreach lib $libs {
@@ -20,9 +26,15 @@ read_db $database
 set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 source $platform/setRC.tcl
+# The slow and fast copies of the extraction carry the sign-off's capacitance
+# scale, the typical corner reads it as extracted
 if {[info exists ::env(RGS_CHECK_SPEF)]} {
-  read_spef $::env(RGS_CHECK_SPEF)
-  set parasitics "extracted"
+  set spef $::env(RGS_CHECK_SPEF)
+  if {$corner ne "typ"} {
+    set spef [file rootname $spef]_$corner.spef
+  }
+  read_spef $spef
+  set parasitics "extracted ([file tail $spef])"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -86,6 +98,29 @@ set detail [format "%.3f ns (%.3f to %.3f ns, from %s), early arrivals %.3f ns, 
   $skew $earliest $latest $earliest_name $early_spread $skew_max]
 result [expr {$skew > $skew_max ? "FAIL" : "PASS"}] "skew $corner" $detail
 
+# Clock-pin slew
+# The specification holds every register clock pin to 150 ps at the
+# typical corner; the other corners are reported.
+set worst_slew 0.0
+set worst_slew_pin ""
+set over 0
+dict for {name pin} $sinks {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.150} {
+    incr over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $name
+  }
+}
+set detail [format "%.0f ps at %s, %d pins over 150 ps" [expr {$worst_slew * 1000}] $worst_slew_pin $over]
+if {$corner eq "typ"} {
+  result [expr {$over ? "FAIL" : "PASS"}] "slew $corner" "$detail, limit 150 ps"
+} else {
+  result INFO "slew $corner" $detail
+}
+
 # SRAM clock pins against the register mean
 set total 0.0
 foreach item $late {
@@ -100,6 +135,47 @@ puts $file [format "%-44s %9s %9s" "SRAM clock pin" "late (ns)" "to mean"]
 foreach pin $macro_pins {
   set arrival [get_property $pin arrival_max_rise]
   puts $file [format "%-44s %9.3f %+9.3f" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+}
+
+# Port registers
+# Registers that take a histogram input or drive a return output, whose
+# insertion the neighbours balance to
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports {hist_data* hist_valid hist_last}] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set register [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  if {[dict exists $clock_pin_of $register]} {
+    dict set port_registers $register [dict get $clock_pin_of $register]
+  }
+}
+foreach path_end [find_timing_paths -to [get_ports {ret_data* ret_valid ret_last hist_ready}] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set register [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+  if {[dict exists $clock_pin_of $register]} {
+    dict set port_registers $register [dict get $clock_pin_of $register]
+  }
+}
+set port_arrivals {}
+dict for {name pin} $port_registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend port_arrivals $arrival
+  }
+}
+if {[llength $port_arrivals]} {
+  set port_arrivals [lsort -real $port_arrivals]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  puts $file ""
+  puts $file [format "port registers %d, insertion %.3f to %.3f ns, mean %.3f ns" [llength $port_arrivals] \
+    [lindex $port_arrivals 0] [lindex $port_arrivals end] $port_mean]
+  result INFO "ports $corner" [format "%d port registers, insertion mean %.3f ns (%.3f to %.3f ns)" \
+    [llength $port_arrivals] $port_mean [lindex $port_arrivals 0] [lindex $port_arrivals end]]
+} else {
+  result FAIL "ports $corner" "no port register found"
 }
 close $file
 

@@ -18,15 +18,18 @@ proc um {dbu} {
 }
 
 # Utilization
+# Held to 52% within one point on the final database only. At placement,
+# before the tree and the repairs, it is a figure.
+set stage [expr {[info exists ::env(RGS_CHECK_STAGE)] ? $::env(RGS_CHECK_STAGE) : "place"}]
 lassign [cell_and_row_area $block] cell_area row_area
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set detail [format "%.1f%% (%.0f um2 of cells in %.0f um2 of rows)" $utilization $cell_area $row_area]
-if {$utilization > $utilization_max} {
-  result FAIL utilization "$detail, above $utilization_max%"
-} elseif {$utilization < $utilization_low} {
-  result FLAG utilization "$detail, below $utilization_low%"
+if {$stage ne "final"} {
+  result INFO utilization "$detail at $stage, a figure only"
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  result FAIL utilization "$detail, outside $utilization_target% +/- $utilization_tolerance"
 } else {
-  result PASS utilization $detail
+  result PASS utilization "$detail, within $utilization_target% +/- $utilization_tolerance"
 }
 
 # Macros inside the core, on the grid, apart by their halos
@@ -130,6 +133,39 @@ if {[llength $problems]} {
   result FAIL orientation [join $problems {; }]
 } else {
   result PASS orientation "banks R0 over MX around four channels, staging and coefficient SRAMs face the logic"
+}
+
+# Merge cells beside their banks
+# Each merge should keep to its channel and the mouth west of its bank pair,
+# never north or south of the pair or east of the column. The flow does not
+# yet hold it (runs/07), so it fails on the final database and is a figure
+# on the placed one.
+set problems {}
+set stray 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![regexp {^u_merge\[(\d)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} continue
+  if {![dict exists $banks $lane 0] || ![dict exists $banks $lane 1]} continue
+  set upper [[dict get $banks $lane 1] getBBox]
+  set lower [[dict get $banks $lane 0] getBBox]
+  set box [$inst getBBox]
+  set inside [expr {[$box yMin] >= [$lower yMin] && [$box yMax] <= [$upper yMax] && [$box xMax] <= [$lower xMax]}]
+  if {$inside && [$box xMax] > [$lower xMin]} {
+    set inside [expr {[$box yMin] >= [$lower yMax] && [$box yMax] <= [$upper yMin]}]
+  }
+  if {!$inside} {
+    incr stray
+    if {[llength $problems] < 5} {
+      lappend problems "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) um"
+    }
+  }
+}
+if {$stray && $stage ne "final"} {
+  result INFO merge_cells "$stray merge cells outside their channel and west mouth at $stage, such as [join $problems {; }]"
+} elseif {$stray} {
+  result FAIL merge_cells "$stray merge cells outside their channel and west mouth, such as [join $problems {; }]"
+} else {
+  result PASS merge_cells "every merge cell in its own channel or the mouth west of its bank pair"
 }
 
 # Pin sides and layers

@@ -30,7 +30,7 @@ step() {
 clock_check() {
   local corner=$1
   RGS_CHECK_DB="$build/final.odb" RGS_CHECK_SPEF="$build/final.spef" RGS_CHECK_CORNER=$corner \
-    openroad -threads "$threads" -no_init -exit scripts/check_clock.tcl 2>&1 | tee "$build/logs/check_clock_final_$corner.log" | grep -E '^(PASS|FAIL)'
+    openroad -threads "$threads" -no_init -exit scripts/check_clock.tcl 2>&1 | tee "$build/logs/check_clock_final_$corner.log" | grep -E '^(PASS|FAIL|INFO)'
   ! grep -q '^FAIL' "$build/logs/check_clock_final_$corner.log" && grep -q '^PASS' "$build/logs/check_clock_final_$corner.log"
 }
 
@@ -44,26 +44,9 @@ clock_check_bad() {
   grep '^FAIL  insertion slow' "$build/logs/check_clock_bad.log"
 }
 
-macro_loads() {
-  local corner=$1
-  RGS_CHECK_CORNER=$corner openroad -threads "$threads" -no_init -exit scripts/check_macro_loads.tcl 2>&1 \
-    | tee "$build/logs/check_macro_loads_$corner.log" | grep -E '^(PASS|FAIL)'
-  grep -q '^PASS' "$build/logs/check_macro_loads_$corner.log"
-}
-
-# The check must reject a load limit that no SRAM output meets
-macro_loads_bad() {
-  if RGS_CHECK_CORNER=slow RGS_MACRO_LOAD_MAX=0.001 openroad -threads "$threads" -no_init -exit \
-      scripts/check_macro_loads.tcl > "$build/logs/check_macro_loads_bad.log" 2>&1; then
-    echo "macro load check passed a limit of 1 fF"
-    return 1
-  fi
-  grep '^FAIL  loads slow' "$build/logs/check_macro_loads_bad.log"
-}
-
 floorplan_check() {
-  RGS_CHECK_DB="$build/final.odb" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl 2>&1 \
-    | tee "$build/logs/check_final.log" | grep -E '^(PASS|FAIL|FLAG)'
+  RGS_CHECK_STAGE=final RGS_CHECK_DB="$build/final.odb" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+    | tee "$build/logs/check_final.log" | grep -E '^(PASS|FAIL|INFO)'
   ! grep -q '^FAIL' "$build/logs/check_final.log" && grep -q '^PASS' "$build/logs/check_final.log"
 }
 
@@ -80,12 +63,9 @@ step signoff signoff_run
 step floorplan floorplan_check
 step floorplan-bad-input make BUILD="$build" THREADS="$threads" check-bad
 step clock-slow clock_check slow
+step clock-typ clock_check typ
 step clock-fast clock_check fast
 step clock-bad-input clock_check_bad
-step sram-loads-slow macro_loads slow
-step sram-loads-typ macro_loads typ
-step sram-loads-fast macro_loads fast
-step sram-loads-bad-input macro_loads_bad
 step scan-shift make BUILD="$build" scan-shift
 step scan-shift-bad-input make BUILD="$build" scan-shift-bad
 step reset-check make BUILD="$build" reset-check

@@ -21,7 +21,7 @@ macro_masters = [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
 ]
-lef_files = [os.path.join(platform, "lef", name + ".lef") for name in ["sg13g2_tech", "sg13g2_stdcell"] + macro_masters]
+lef_files = [os.path.join(platform, "lef", name + ".lef") for name in ["sg13g2_stdcell"] + macro_masters]
 default_libraries = [os.path.join(platform, "gds", name + ".gds") for name in ["sg13g2_stdcell"] + macro_masters]
 
 # Drawing layers counted in the written file
@@ -42,6 +42,8 @@ parser.add_argument("def_file")
 parser.add_argument("gds_file")
 parser.add_argument("--top", default="rgs")
 parser.add_argument("--libraries", nargs="+", default=default_libraries)
+# The flow's run-time copy of the technology LEF, whose vias the DEF names
+parser.add_argument("--tech-lef", required=True)
 # Under klayout, -rd gives def_file, gds_file, top and libraries as globals
 if "def_file" in globals():
     words = [def_file, gds_file]
@@ -49,9 +51,12 @@ if "def_file" in globals():
         words += ["--top", top]
     if "libraries" in globals():
         words += ["--libraries"] + libraries.split()
+    if "tech_lef" in globals():
+        words += ["--tech-lef", tech_lef]
     arguments = parser.parse_args(words)
 else:
     arguments = parser.parse_args()
+lef_files.insert(0, arguments.tech_lef)
 
 errors = []
 started = time.time()

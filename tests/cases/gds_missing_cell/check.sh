@@ -11,8 +11,10 @@ else
   work=$(mktemp -d)
   trap 'rm -rf "$work"' EXIT
 fi
+# The case names the kit's own vias, so it is streamed with the kit's LEF
 stream() {
-  klayout -b -r "$repo/scripts/stream_gds.py" -rd def_file="$layout" "$@"
+  klayout -b -r "$repo/scripts/stream_gds.py" -rd def_file="$layout" \
+    -rd tech_lef="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" "$@"
 }
 
 # Every library
