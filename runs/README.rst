@@ -202,6 +202,86 @@ changed, as their record says.
      - 1 (M2.b)
      - 1,602,836
      - 57.4%
+   * - P5
+     - ee87314, 52% outline, merge regions through legalization
+     - placement (DPL-0036, 316 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P6, P7
+     - as P5, regions for the first legalization only
+     - placement (DPL-0036, 63 and 32 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P8
+     - merge cells clamped after global placement, placer buffers dropped
+     - placement repair, stopped
+     - -2.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P9
+     - as P8, placer buffers moved to their nets
+     - placement repair, stopped
+     - -5.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P11
+     - merge regions in global placement, placer buffers removed
+     - placement repair, stopped
+     - -7.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P12
+     - ee87314, flow of 5bf52b9 (no merge region)
+     - placement
+     - +0.019
+     - 0.000
+     - -0.622
+     - \-
+     - \-
+     - 1,481,029
+     - 48.0%
+   * - C5
+     - P12, tree with sg13g2_buf_16 leaves (experiment)
+     - clock tree
+     - -0.022
+     - -0.022
+     - +0.096
+     - \-
+     - \-
+     - 1,616,179
+     - 52.4%
+   * - C6
+     - P12, tree with sg13g2_buf_4 leaves (flow of 5bf52b9)
+     - clock tree
+     - -0.010
+     - -0.010
+     - +0.089
+     - \-
+     - \-
+     - 1,567,861
+     - 50.8%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -213,4 +293,6 @@ of the slow and fast corners. Their record is
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
 Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
-0.5 ns worse.
+0.5 ns worse. Rows P5 to C6 are in ``07_closure_outline.rst``; from P12 on
+the estimates carry the sign-off's slow-corner capacitance scale, and the
+placement experiments X, Y, Z and V are listed there.

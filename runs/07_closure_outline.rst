@@ -1,0 +1,169 @@
+Closure in the 52% outline
+==========================
+
+This record moves the base into its final outline and changes the flow at
+the causes that run S2 (runs/06) left: the flow's timing read better than
+the sign-off's, merge cells sat on the far side of their banks, gated clocks
+drove 16 sinks, the SRAM outputs and two settings registers were over their
+load limits, the scan outputs had no buffer and one M2.b marker stood in the
+peak engine. All runs are on the frozen RTL of ee87314.
+
+Outline
+-------
+
+The die is 2,548.80 x 1,699.20 um, exactly 3:2 and 5,310 sites wide, with
+441 rows (Floorplan, Outline and rows). It gives 3,086,538 um2 of rows, so
+52% holds about 1,605,000 um2 of cells, close to the routed base's
+1,602,836 um2 in S2. Outline and pins are frozen from here for both
+revisions (``doc/pins.rst``).
+
+Correlation with the sign-off
+-----------------------------
+
+The sign-off extracts once with the kit's OpenRCX rules and the LEF's cut
+resistances, exactly as ``flow/extract.tcl`` does (the two rule files are
+the same), and then writes its slow and fast SPEF with ``*C_UNIT 1.12 PF``
+and ``*C_UNIT 0.88 PF``; the resistance is not scaled. S2's flow read one
+nominal SPEF at both corners, which is where its 0.5 ns of optimism came
+from. The flow now writes the same two scaled copies of each extraction and
+reads them per corner in both ECO rounds and the finish stage, and its
+estimates at placement, tree and global route scale the layer capacitances
+the same way with the LEF's 20 ohm cuts in place of ``setRC.tcl``'s 2 ohm.
+
+SRAM output limit
+-----------------
+
+The sign-off's timing reads the flow platform's SRAM Liberty
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_*``, named in its
+``sta.tcl``), whose A_DOUT limit is written "6.4e-14", but the copy in its
+own ``liberty/`` folder reads 0.064. Run E13 (``--only electrical`` on S2's
+database without the ``[[timing.macro_pin]]`` entry) held A_DOUT to 64 fF at
+every corner by itself::
+
+    capacitance/func/typ_1p20V_25C: 1 pins over; worst u_merge[2].u_bank[1].u_macro/A_DOUT[25] 65.43 fF (at most 64)
+    capacitance/func/fast_1p32V_m40C: 0 pins over; worst u_merge[2].u_bank[1].u_macro/A_DOUT[25] 58.12 fF (at most 64)
+
+The entry is gone, and so is ``scripts/check_macro_loads.tcl``, since the
+project writes no copy of a check that the command makes.
+
+M2.b marker
+-----------
+
+Every Metal2 shape at the S1 and S2 marker belongs to one routed net
+(``_44889_``). A Via1 pad (0.20 um wide) and a Via2 pad 20 nm above it
+(0.21 um, the kit's 0.01 um either side of the cut) step the wire's edge
+twice by 5 nm, next to a jog, and the two steps stand 0.2099 um apart
+corner to corner against the 0.21 um rule. The router measures only between
+the maximal rectangles of a net's polygon and sees no edge there. The kit
+deck on a 20 um clip of S2's GDS reproduced the marker; the same clip with
+the Via2 pad at 0.20 um was clean. V2.c asks only 0.005 um beside the cut, so
+the flow's run-time technology LEF now draws the lower pads of Via2 to Via4
+at the wire's width and renames the 45 changed vias (suffix ``_n``).
+
+Placement
+---------
+
+The merge cells were to be kept in their channel and the 80 um mouth west of
+their bank pair by a region per merge. Three forms of it failed at
+placement, and the base goes on without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - form
+     - result
+   * - P5
+     - four regions, kept through legalization
+     - DPL-0036: 316 repair buffers could not be placed (the legalizer keeps
+       every cell of no group out of a region)
+   * - P6, P7
+     - regions kept for the first legalization only; then cells of no group
+       inside a region joined it
+     - DPL-0036 on 63, then 32, of the placer's own timing buffers
+   * - P8, P9
+     - regions in global placement only, merge cells clamped into them after
+       it; placer buffers dropped (P8) or moved to their nets' centre (P9)
+     - repair at placement stopped at -2.3 ns (5,596 endpoints) and -5.8 ns
+       (2,574), on peak engine paths
+   * - P11
+     - regions in global placement, all 13,828 placer buffers removed
+     - -7.8 ns, 2,805 endpoints, stopped
+
+The placer's timing buffers belong to no region, and with the merge regions
+in force 3,833 of 13,828 landed more than 300 um from their nets (one at
+x = 20 um driven from x = 2,003 um, 0.39 pF). Four variants on P9's power
+grid database, estimated after global placement and before any repair, show
+where the loss comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - slow WNS (ns)
+     - TNS (ns)
+   * - Z: merge regions, stray cells moved to their nets' centre
+     - -11.54
+     - -6,930
+   * - X: no merge regions, stray cells moved
+     - -3.15
+     - -466
+   * - Y: no merge regions, nothing moved
+     - -0.75
+     - -14.8
+   * - V: merge regions made after global placement, cells clamped in
+     - -6.16
+     - -149
+
+Y is the flow now (P12). Moving cells after the placer breaks its buffer
+trees, and clamping merge cells leaves their placer buffers behind
+(``u_merge[1].forward`` to ``merged_word[16]`` through buffers outside the
+region). The floorplan check counts the merge cells outside their channel
+and mouth (1,900 at P12) and fails on the final database, a listed miss.
+
+P12 keeps what did help: each SRAM capture flop at its A_DOUT pin (672
+moved), each clock gate at the centre of its registers, and repair with
+slew and capacitance margins of 20%::
+
+    worst slack max 0.019
+    tns max 0.000
+    standard cell area 1481029 um2, row area 3086538 um2, utilization 48.0%
+
+Clock tree
+----------
+
+Leaves of ``sg13g2_buf_16`` drove about 43 fF each (8 sinks within 50 um)
+and put 17 fF of input on every net above them. Run C6 built the same tree
+with ``sg13g2_buf_4`` leaves (``-sink_clustering_buffer``) beside C5 with
+the old list, on the same placement, both with the gated nets split to at
+most 8 loads after the tree (``scripts/check_clock.tcl``, estimated
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C5, buf_16 leaves
+     - C6, buf_4 leaves
+   * - clk_core buffers from the tree builder
+     - 1,732
+     - 1,732
+   * - utilization after the tree and repair
+     - 52.4%
+     - 50.8%
+   * - insertion, slow / typical
+     - 2.655 / 1.989 ns
+     - 2.695 / 2.008 ns
+   * - skew, slow / typical
+     - 0.710 / 0.617 ns
+     - 0.626 / 0.544 ns
+   * - clock-pin slew, typical
+     - 200 ps, 5 pins over 150 ps
+     - 121 ps, none over
+   * - setup WNS, slow
+     - -0.022 ns
+     - -0.010 ns
+
+The buffer count is set by the sinks (10,389 on clk_core, in clusters of at
+most 8, the kit's fanout limit) and by the trunk's buffers every 250 um;
+the leaf size only sets the tree's area and power. C6 is the flow now.

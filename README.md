@@ -12,13 +12,16 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off. The base is routed to GDS and the full
-sign-off has run on it in every mode (func, shift, capture) at every corner
-(run S2): 25 checks pass, and drc, slack, clocks and electrical fail. Every
-miss stands in `signoff/pending` with its figure and cause. The RTL is frozen
-(Specification, RTL freeze). S2 is `make signoff` on the flow of commit
-676035f and the RTL of ee87314. The tree figures come from
-`scripts/check_clock.tcl` on S2's database with the flow's own extraction.
+The design is not signed off. The last full sign-off (run S2, `make signoff`
+on the flow of 676035f and the RTL of ee87314) was in the first 2,460 x
+1,640 um outline: 25 checks passed, and drc, slack, clocks and electrical
+failed. The block has since moved to its final outline, 2,548.80 x
+1,699.20 um (52% of the routed base's cells), and the flow was changed at
+each of S2's causes (runs/07_closure_outline.rst). The new outline has been
+placed (P12) and given its clock tree (C6), but it has not yet been routed
+or signed off, so the figures below are still S2's unless a row says
+otherwise. Every miss stands in `signoff/pending` with its figure and cause.
+The RTL is frozen (Specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,18 +32,19 @@ miss stands in `signoff/pending` with its figure and cause. The RTL is frozen
 | pclk | 20 ns | met in every mode and corner (inside S2's slack) | S2 |
 | clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.597 ns and 0.585 ns slow, 1.291 ns and 0.378 ns fast (scripts/check_clock.tcl over all 10,389 sinks, SRAM clock pins included); the sign-off's own skew figure is 0.603 ns | S2 |
 | port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.348 ns of the mean arrival | S2 |
-| clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over | S2 |
-| SRAM output loads | within the SRAM tables (64 fF) | one pin at 65.3 to 65.6 fF (scripts/check_macro_loads.tcl fails, in signoff/pending) | S2 |
-| utilization, base | 52% | 57.4% (1,602,836 um2 of cells in 2,791,587 um2 of rows) | F2 |
+| clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over (S2); 121 ps, none over, on the new tree with estimated wires (C6) | S2, C6 |
+| SRAM output loads | within the SRAM tables (64 fF) | one pin at 65.4 fF at the typical corner (the sign-off's electrical check, in signoff/pending) | S2 |
+| utilization, base | 52% +/- 1 on the final database | 57.4% in the old outline (F2); in the new outline 48.0% at placement (P12) and 50.8% after the tree (C6), final database not yet built | F2, P12, C6 |
 | static IR drop | at most 3% per rail | VDD 0.954% (11.4 mV), VSS 1.471% (17.7 mV), fed at the Integration notes' feed points | S2 |
 | power, workload | none set | 129.5 mW at 135 MHz (clock 59.4 mW, SRAMs 8.6 mW) | S2 |
 | throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | bench, workload run |
 | latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | bench, workload run |
+| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (floorplan of 5bf52b9) | P12 |
 | planned size | 89,000 cells (first synthesis plus the final revision's 2,500) | 86,214 cells, 83,714 logic (runs/01_first_synthesis.rst) | S2 |
 | cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | S2 |
 | testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S2 |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches, no exclusion | S2 |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | S2 |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches (S2); the merge's two forwarding branches are now an exclusion, proved unreachable by `make formal` | S2 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | mutants on 2c87421 |
 | routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S2 |
 | DRC, LVS | clean | DRC: 1 marker (M2.b, in signoff/pending); LVS 12 of 12 items pass | S2 |
 
@@ -49,9 +53,9 @@ four lanes with a 12 x 16 product, a 16-step divider and a 16 x 16 factor
 product each, and a peak engine with a four-bins-a-cycle filter, cost 2.7
 times that (runs/01_first_synthesis.rst). The specification's limits were
 corrected at RTL freeze to 89,000 cells, with a goal on the die area (4.30 to
-4.37 mm2) that holds the outline at 52%. The outline was therefore sized from the
-measured area at 52%, 2,460 x 1,640 um in place of the first 2,100 x 1,400 um
-(doc/floorplan.rst).
+4.37 mm2) that holds the outline at 52%. The outline is 2,548.80 x
+1,699.20 um (4.33 mm2), and its pins are given in Floorplan, Pins
+(doc/pins.rst, generated by scripts/pin_table.py).
 
 ## Layout of the repository
 
@@ -86,7 +90,9 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make cts`, `make grt` | clock tree with timing and hold repair, then global route with repair and antenna diodes |
 | `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO on extracted parasitics |
 | `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
-| `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank) |
+| `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank, a merge cell north of its banks and a utilization outside 52% +/- 1) |
+| `make formal`, `make formal-bad` | proof that the merge's forwarding window is never written, and the same proof failing on a window moved a cycle later |
+| `make views` | hand-off views of the routed block, each read back by its consumer (scripts/views.sh) |
 | `make reset-check` | four-state Icarus run: no control output unknown after reset (`reset-check-bad` shows it failing without reset) |
 | `make scan-shift` | gate-level shift through every scan chain of the final netlist (`scan-shift-bad` cuts a chain) |
 | `make tm2-check` | TopMetal2 spacing (TM2.bR) on the GDS, with the shapes found (`tm2-check-bad` on a layout just past the rule) |
