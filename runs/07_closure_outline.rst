@@ -167,3 +167,25 @@ parasitics):
 The buffer count is set by the sinks (10,389 on clk_core, in clusters of at
 most 8, the kit's fanout limit) and by the trunk's buffers every 250 um;
 the leaf size only sets the tree's area and power. C6 is the flow now.
+
+Global route (G5)
+-----------------
+
+G5 routes C6 with the same layer adjustments as G4 and repairs on global
+routes whose estimates carry the slow corner's capacitance scale and the
+LEF's 20 ohm cuts, so it reads worse than G4's estimates did::
+
+    Total          3126544        745016           23.83%             0 /  0 /  0
+    overflow 0
+    slow  setup WNS  -0.179 ns  TNS    -2.673 ns
+    fast  hold  WNS  -0.018 ns  TNS    -0.036 ns
+    standard cell area 1582912 um2, row area 3086538 um2, utilization 51.3%
+
+The worst path is S2's again: ``u_merge[0].forward`` to
+``merged_word[47]``, where ``u_merge[0].cell_1283`` (sg13g2_nand3_1) drives
+0.138 pF with 1.87 ns of slew, below the slow corner's slew limit, so
+repair_design leaves it and repair_timing did not mend it. The lane
+dividers follow at about -0.15 ns. Detailed routing was started on G5 with
+setup 0.08 ns short of the 0.1 ns this record set as the bar, because the
+flow's global-route estimates read about 0.6 ns worse than extraction on
+S2's database and the timing ECO now repairs on the sign-off's own scale.

@@ -282,6 +282,16 @@ changed, as their record says.
      - \-
      - 1,567,861
      - 50.8%
+   * - G5
+     - C6, global route of 5bf52b9 (sign-off capacitance scale, 20 ohm cuts)
+     - global route
+     - -0.179
+     - -2.673
+     - -0.018
+     - 0
+     - \-
+     - 1,582,912
+     - 51.3%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -293,6 +303,6 @@ of the slow and fast corners. Their record is
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
 Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
-0.5 ns worse. Rows P5 to C6 are in ``07_closure_outline.rst``; from P12 on
+0.5 ns worse. Rows P5 to G5 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there.
