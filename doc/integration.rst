@@ -1,11 +1,12 @@
 Range-gate stitcher: integration notes
 ======================================
 
-The block is delivered as one hard macro, rgs: its GDS, the routed database
-and DEF, and the final netlist. This page gives what the top level must
-provide around it. Outline, pins and grid are those of ``flow/floorplan.tcl``
-and ``flow/pdn.tcl``, and measured figures below come from the runs named in
-``runs/README.rst``.
+The block is delivered as one hard macro, rgs, in two revisions that share
+their outline, pins, macros and power grid. Each revision comes as GDS,
+netlist, LEF abstract, Liberty timing models, SPEF and SDC (Views below). This
+page gives what the top level must provide around the block. Outline, pins
+and grid are those of ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and
+measured figures below come from the runs of the run table in runs/.
 
 Outline and pins
 ----------------
@@ -61,10 +62,249 @@ Clocks
 
 clk_core enters on the west edge at mid-height and pclk on the north edge.
 The tree inside the block starts at the pin, so the top level sees the
-block's insertion delay as the latency from the pin to the registers. The
-insertion delay and skew measured on the routed block are in the run table.
-On the routed base of run S2, in the old 2,460 x 1,640 um outline, the
-insertion delay over all 10,389 clk_core sinks, SRAM clock pins included, was
-2.597 ns at the slow corner with 0.585 ns of skew, and 1.291 ns with 0.378 ns
-at the fast corner, by ``scripts/check_clock.tcl`` on the flow's own
-extraction.
+block's insertion delay as the latency from the pin to the registers. Both
+neighbours balance their own port flops to the insertion at our port
+registers, which are the flops that take hist_valid, hist_last and hist_data
+or drive hist_ready, ret_valid, ret_last and ret_data. The limits are 3.0 ns
+of insertion and 0.6 ns of skew at every corner (Floorplan, Clocking).
+
+The present outline has not been routed yet. The only measured figures come
+from the routed base of run S2, in the old 2,460 x 1,640 um outline:
+
+.. list-table:: clk_core insertion of run S2, old outline (ns)
+   :header-rows: 1
+
+   * - corner
+     - timing model, clock tree path
+     - latest sink
+     - skew over all sinks
+   * - slow
+     - 1.562 to 2.170
+     - 2.597
+     - 0.585
+   * - typical
+     - 1.044 to 1.465
+     - not run
+     - not run
+   * - fast
+     - 0.724 to 1.051
+     - 1.291
+     - 0.378
+
+The first column is the minimum and maximum clock tree path that
+``make views`` wrote into the Liberty models of S2's database. The other two
+are from ``scripts/check_clock.tcl`` over all 10,389 clk_core sinks, SRAM
+clock pins included, on the flow's own extraction and under the functional
+constraints, whose 5% derates the models do not carry. The two columns
+therefore measure different things and should not be compared directly.
+
+These figures will be replaced by those of the present outline once it is
+routed. ``scripts/check_clock.tcl`` now also prints the insertion at the port
+registers for each corner, as an INFO line named ``ports slow``,
+``ports typ`` or ``ports fast`` with the mean and the range over those
+registers. The neighbours should balance to that mean.
+
+Reset and start-up
+------------------
+
+core_rst_n resets the clk_core domain and presetn the pclk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer on its
+own clock. core_rst_n also clears the pclk side of the register crossings, and
+a second synchronizer on pclk releases it there (Specification, Resets). Each
+reset must stay asserted for at least 100 ns with both clocks running. That is
+five pclk and thirteen clk_core cycles, which the synchronizers of the other
+clock and the handshakes between the domains need to return to idle
+(Interface, Reset lengths).
+
+After power-up the top level must bring the block up in this order:
+
+#. Hold test_mode and scan_en at 0.
+#. Start clk_core and pclk with core_rst_n and presetn low, and keep both
+   resets low for at least 100 ns once both clocks run.
+#. Release both resets, in either order. hist_ready and apb_pready stay 0
+   until each release has passed its synchronizer.
+#. Read STATUS until CORE_UP is 1. Before that, a COMMIT write or a factor
+   access ends with PSLVERR (Interface, Waits and errors). ID tells the two
+   revisions apart (Revisions below).
+#. Load every efficiency factor (0x400 to 0x7FC). The factor SRAMs are not
+   reset, so they hold no defined values after power-up (Interface,
+   Efficiency factors).
+#. Write the settings registers (0x010 to 0x028) and then COMMIT.
+#. Wait for hist_ready. It rises once the commit has reached the core, and
+   STATUS.CFG_VALID then reads 1 (Specification, Settings).
+
+Note that ingest then discards every beat up to and including the next
+hist_last, so the first tile offered after a core reset is lost even when it
+starts on a tile boundary. That tile is not counted and does not set
+FRAME_ERR (Specification, Resets).
+
+Later resets need less. A core reset alone drops every tile in flight and
+clears the settings in use, while the register file and the factors are kept,
+so software waits for CORE_UP and writes COMMIT once more. A commit or factor
+access that the core reset cuts short may end with PSLVERR and should then be
+repeated. presetn alone returns the register file to its reset values while
+the core keeps running on the settings it holds. Software must then write the
+settings again before the next COMMIT, because a commit always sends the
+whole set as the registers hold it. Both resets together return the block to
+its state after power-up, except that the factors are kept (Interface, Where
+requests meet).
+
+Views
+-----
+
+``make views`` runs ``scripts/views.sh`` on the final database of a build and
+writes the hand-off views into its views folder. Every view is read back by
+the tool that will use it, and the script ends with ``VIEWS PASS`` only when
+every step has passed. Corners are the kit's slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V) libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rgs.gds``
+     - the layout, checked for the DEF's outline and for no shape on TopVia2
+       or TopMetal2
+   * - ``rgs.v``
+     - the final netlist, identical to the flow's own
+   * - ``rgs.lef``
+     - abstract with every pin, VDD and VSS on their TopMetal1 straps, and an
+       obstruction over the whole outline on Metal1 to TopMetal1
+   * - ``rgs_slow.lib``, ``rgs_typ.lib``, ``rgs_fast.lib``
+     - timing models of functional mode
+   * - ``rgs_slow.spef``, ``rgs_typ.spef``, ``rgs_fast.spef``
+     - parasitics, one extraction with C_UNIT set to 1.12, 1 and 0.88 PF
+   * - ``sdc/rgs_func.sdc``, ``sdc/rgs_shift.sdc``, ``sdc/rgs_capture.sdc``
+     - the block's constraints for each mode
+   * - ``sdc/rgs_timing_model.sdc``
+     - the functional constraints that the models were written from
+
+The abstract leaves TopMetal2 free over the whole block, so the top level can
+route and strap over it. The models cover functional mode only. For the scan
+modes the top level times the netlist with the SPEF and the mode's SDC.
+
+A timing model is written from the routed database and the corner's SPEF in a
+session with only that corner loaded, because with several corners loaded the
+fast model came out with the slow corner's clock-to-output. Its constraints
+are the functional SDC without set_driving_cell, because write_timing_model
+would otherwise count the driving cell into every input arc. The arcs carry no
+OCV derate, so the top level applies its own. VDD and VSS appear in the models
+as plain input pins without pg_pin groups, and a tool that checks power pins
+should take them from the abstract.
+
+The mode SDCs take the port budgets against the mean clock arrival at the
+block's registers, which they compute with procedures of the sign-off tool
+(``source /opt/signoff/sdc.tcl``). They can be read only where that tool is
+installed, and the top level should keep its own constraints for the block's
+ports.
+
+Views exist so far only for the base of run S2 in the old outline, where every
+step passed. The slow model there gives ret_valid 2.471 ns after clk_core at
+its smallest load. The views must be written again from the routed database
+of the present outline.
+
+Scan and test modes
+-------------------
+
+Every flop is a scan flop, and the flops are stitched into eight chains after
+global placement (Floorplan, Scan). Chains 0 to 6 shift on clk_core and
+chain 7 on pclk. At placement run P12 in the present outline, chains 0 to 6
+held 1,482 or 1,483 flops each and chain 7 held 433, 10,810 scan flops in all.
+The counts can move slightly with each placement, and the build's chain
+report (``place_chains.txt``) gives those of its database. The two stages of
+a synchronizer are adjacent on their chain, and no chain ends on a first
+stage.
+
+Chain i has its own pair of pins, scan_in[i] and scan_out[i], on Metal2 on
+the south edge, and scan_out[i] is driven by a buffer at its pin. test_mode
+and scan_en sit at the centre of the same edge. Their places are in the pin
+tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+     - constraints
+   * - func
+     - 0
+     - 0
+     - clk_core 7.407 ns, pclk 20 ns
+     - ``rgs_func.sdc`` and ``rgs_scan.sdc``
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+     - ``rgs_shift.sdc`` and ``rgs_scan.sdc``
+   * - capture
+     - 1
+     - 0
+     - both 40 ns
+     - ``rgs_capture.sdc`` and ``rgs_scan.sdc``
+
+The files are in constraints/. scan_en puts every flop into shift and opens
+every clock gate through its test enable. In capture the clock gates follow
+their functional enables again. test_mode takes the three reset synchronizers
+out of the path, so core_rst_n and presetn reach the flops directly in both
+scan modes. The tester must hold both resets high through shift and capture,
+because a low reset clears the flops that are being loaded or captured. The
+two clocks stay asynchronous on the tester, and the crossings between them
+keep the functional 7.4 ns bound. In the scan modes every port has 10 ns each
+way. In functional mode the scan ports carry no data and get 3.0 ns.
+
+``make scan-shift`` runs ``scripts/scan_shift.py`` on the final database. It
+writes the netlist, traces every chain from scan_in to scan_out, and shifts a
+pattern through all eight chains at 25 MHz in a gate-level simulation with
+the kit's cell models. The check passes when each chain delivers the pattern
+after exactly its traced length. On the base of run S2 it passed with all
+eight chains, 10,810 flops and 1,739 cycles. ``make scan-shift-bad`` cuts
+chain 3 open and must fail.
+
+Revisions
+---------
+
+The base revision ships to the first sample lot. The final revision changes
+only the merge. Where two gates overlap, the base takes the plain average of
+the two bins, and the final revision weights the new gate by
+w = G(g-1) / (G(g-1) + G(g)), where G is a gate's gain. A corrected count
+scaled by a larger gain is noisier, so the gate with the smaller gain gets the
+larger share (Design review, DR1). For gains 1 and 2, for example, the new
+gate gets a weight of about one third. With equal gains w is exactly one half,
+so GAIN_LIMIT = 0x1000_1000 makes the final revision merge bit for bit as the
+base does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - final
+   * - merge of an overlap
+     - floor((old + new) / 2)
+     - weighted by w, rounded to nearest
+   * - ID register
+     - 0x5247_5301
+     - 0x5247_5302
+   * - latency budget, last beat to last return (cycles)
+     - 1,046
+     - 1,059
+   * - latency of the workload run (cycles)
+     - 1,024
+     - about 1,037 expected
+   * - outline, pins, macros, power grid
+     - as above
+     - the same
+
+The final revision's latency is the base's measured 1,024 cycles plus the 13
+cycles that the weighting adds to the merge (Specification, Pipeline and
+latency), still within the 1,100 of the Interface (Streams). The ports, the
+registers other than ID, and the reset and start-up order are the same in both
+revisions.
+
+The final revision is built from the base's sources with ``eco/final.patch``
+applied to a copy, and its sign-off holds it to the base's outline, pins and
+pin order. Its layout has not been built yet, so its views and clock figures
+will follow once it is routed.
