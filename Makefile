@@ -170,6 +170,16 @@ formal-bad:
 	@grep 'Assert failed' $(BUILD)/logs/formal_bad.log | head -2
 	@echo "formal-bad: rejected as expected"
 
+# Final revision: the base's sources with eco/final.patch applied in a copy,
+# laid out by the same stages in the base's outline, pins, macros and grid
+FINAL_BUILD ?= build/final
+.PHONY: final-source final
+final-source:
+	bash scripts/final_source.sh $(FINAL_BUILD)/src
+
+final: final-source
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) gds
+
 # Landing checks
 ci:
 	bash scripts/ci.sh

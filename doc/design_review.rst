@@ -8,8 +8,13 @@ run that shows it. A finding stays open until that test or run exists and
 passes. DR1 to DR11 come from the first reading, and DR12 to DR17 from a
 second reading of the plan that was done after the specification was written.
 A closed finding's test passes on the RTL of the commit that closed it, in
-``signoff run signoff/rgs.toml --only bench``. DR7 waits for the mutant score
-of the merge. DR8 was closed by the routed layout of the first full pass.
+``signoff run signoff/rgs.toml --only bench``. DR1 and DR7 were closed by the
+final revision's bench, coverage and mutants. DR8 was closed by the routed
+layout of the first full pass.
+DR18 to DR21 come from a review of the final revision's planned change, which
+worked the merge's control through a cycle model. Their tests run in the final
+revision's bench, ``signoff run signoff/rgs_final.toml --only bench``, on the
+sources that ``scripts/final_source.sh`` builds from eco/final.patch.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +30,8 @@ of the merge. DR8 was closed by the routed layout of the first full pass.
      - serious
      - Final revision with gains 1 and 2. A weight of G(g)^2 / (G(g-1)^2 + G(g)^2) gives the noisier, scaled-up gate 0.8, so the overlap gets noisier than a plain average.
      - The new value is weighted G(g-1) / (G(g-1) + G(g)), because the variance of a scaled Poisson count grows with its gain.
-     - final-revision testbench case with gains 1 and 2 (new value weighted 1/3)
-     - open, final revision
+     - final revision's run overlap, scenario weighting, tile 0 (gains 1 and 2 give w = 1365 in pixel 0, and 2 and 1 give w = 2730 in pixel 1)
+     - closed in the final revision
    * - DR2
      - serious
      - Dark scene. Gate 3's last 16 bins are empty, so A = 0 and G(4) goes to its clamp, a target at stitched bin 270 falls under the threshold and the error carries to every later gate. B = 0 and A = B = 0 are undefined.
@@ -61,8 +66,8 @@ of the merge. DR8 was closed by the routed layout of the first full pass.
      - moderate
      - Final revision. The weight needs G(g) and a second divide about 18 cycles after the overlap bins reach the merge. Longer lane delays would cost about 1,150 flops and 18 cycles.
      - The merge parks a job's overlap word and merges it in a free slot after the job. The base uses the same structure with a weight of one half.
-     - overlap checks in every gate, coverage and mutants of the merge
-     - open
+     - overlap checks in every gate, coverage and mutants of the merge (final revision: 99.7% of lines and 98.9% of branches, and every mutant of the merge's logic in the draw caught)
+     - closed in the final revision
    * - DR8
      - moderate
      - A 70 um channel holds 256 scan flops and hold cells for 692 macro pins and reaches about 70% once the final multiplier is added.
@@ -123,3 +128,27 @@ of the merge. DR8 was closed by the routed layout of the first full pass.
      - The data crosses from holding flops that presetn does not reset and that load only when the handshake is idle. The request is a level, so its reset can't start a transfer.
      - testbench runs resets and sweep
      - closed
+   * - DR18
+     - serious
+     - Final revision, gate g (2 to 7) starting 1 or 2 cycles after gate g - 1 ends. The merged write of job (g - 1, 7), now 13 cycles later, takes the slot that the old-word read of job (g, 0) needs. The read waits a cycle and loads after job (g, 1) has parked its word, so pixel 0 loses its new side and pixel 1 is merged twice.
+     - The old-word read goes ahead of a waiting merged word, and the merged write waits for it instead. Assertions in rgs_merge check that no word is parked between the old-word read and its load, so the word loaded is the one read, and that the previous merged word was written first.
+     - final revision's run overlap, scenario gaps (gate gaps of 1 and 2 cycles, targets in pixels 0 and 1 at every overlap). With the old priority the assertion fails and pixel 0's first return reads range 3154 against 3156.
+     - closed
+   * - DR19
+     - moderate
+     - The base bench has no directed gap between gates, and its random gaps give longer ones. The workload and random runs start no gate 1 or 2 cycles after the one before, so the fault of DR18 is not reached.
+     - The bench holds hist_valid low for a set number of cycles before every gate from gate 1 on (pauses.hex of the gaps scenario), and make_vectors.py requires gaps of 1 and 2 and returns that change when the overlaps of pixels 0 and 1 are lost.
+     - final revision's run overlap, scenario gaps (6 gate starts with a gap of 1 and 6 with a gap of 2 between gates 2 and 7)
+     - closed
+   * - DR20
+     - moderate
+     - The final revision's planned datapaths come to about 4,980 cells, not the 2,500 of the plan, so the planned size of 89,000 no longer covers it.
+     - Synthesis of the final revision gives 91,026 cells against the base's 86,226. The four merges take 4,252 more and the gain unit 381 more, about 66,400 um2 before scan. That is within 1.5 times the planned 89,000, so the size check still passes, but the planned size must be raised to the measured figure.
+     - Yosys synthesis of the final revision's sources with flow/synth.tcl
+     - open, planned size to be corrected
+   * - DR21
+     - moderate
+     - With about 82,000 um2 more, the final revision reaches about 60% of the rows in the routed base outline, and only the larger outline of the Integration notes gives about 56%. Each merge mouth takes about 15,300 um2 more.
+     - The final revision is placed in the base's outline and pins, which its sign-off holds with a frozen table, and the mouths are checked per channel.
+     - placed trial of the final revision, density per channel and mouth
+     - open

@@ -51,28 +51,43 @@ floorplan_check() {
 }
 
 signoff_run() {
-  signoff run signoff/rgs.toml -j "$threads" ${SIGNOFF_ARGS:-} | tee build/signoff/signoff.log
+  local config=$1 out=$2
+  signoff run "$config" -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} | tee "$out.log"
   local verdict
-  verdict=$(tail -n 1 build/signoff/signoff.log)
+  verdict=$(tail -n 1 "$out.log")
   echo "$verdict" >> "$summary"
   [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-step flow make BUILD="$build" THREADS="$threads" gds
-step signoff signoff_run
-step floorplan floorplan_check
-step floorplan-bad-input make BUILD="$build" THREADS="$threads" check-bad
-step clock-slow clock_check slow
-step clock-typ clock_check typ
-step clock-fast clock_check fast
-step clock-bad-input clock_check_bad
-step scan-shift make BUILD="$build" scan-shift
-step scan-shift-bad-input make BUILD="$build" scan-shift-bad
-step reset-check make BUILD="$build" reset-check
-step reset-check-bad-input make BUILD="$build" reset-check-bad
-step tm2 make BUILD="$build" tm2-check
-step tm2-bad-input make BUILD="$build" tm2-check-bad
-step gds-bad-input make BUILD="$build" gds-bad
+# Every step for one revision
+revision() {
+  local name=$1 config=$2
+  shift 2
+  local make_args=("BUILD=$build" "THREADS=$threads" "$@")
+  step "$name flow" make "${make_args[@]}" gds
+  step "$name signoff" signoff_run "$config" "build/signoff/$name"
+  step "$name floorplan" floorplan_check
+  step "$name floorplan-bad-input" make "${make_args[@]}" check-bad
+  step "$name clock-slow" clock_check slow
+  step "$name clock-typ" clock_check typ
+  step "$name clock-fast" clock_check fast
+  step "$name clock-bad-input" clock_check_bad
+  step "$name scan-shift" make "${make_args[@]}" scan-shift
+  step "$name scan-shift-bad-input" make "${make_args[@]}" scan-shift-bad
+  step "$name reset-check" make "${make_args[@]}" reset-check
+  step "$name reset-check-bad-input" make "${make_args[@]}" reset-check-bad
+  step "$name tm2" make "${make_args[@]}" tm2-check
+}
+
+revision base signoff/rgs.toml
+
+# The final revision, built from a patched copy of the base's sources
+step "final source" make final-source
+build=build/final
+revision final signoff/rgs_final.toml DESIGN=build/final/src/designs/rgs_final.json
+
+step tm2-bad-input make tm2-check-bad
+step gds-bad-input make gds-bad
 
 echo
 if ((failed > 0)); then

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Source tree of the final revision: the frozen base with eco/final.patch applied
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+dest=${1:-build/final/src}
+
+rm -rf "$dest"
+mkdir -p "$dest/tests"
+for folder in rtl model tb doc designs constraints; do
+  cp -r "$folder" "$dest/"
+done
+cp -r tests/cases "$dest/tests/"
+
+# The patch must apply exactly, because a shifted hunk in the RTL or the bench would go unnoticed
+if ! patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d "$dest" < eco/final.patch > "$dest/patch.log" 2>&1; then
+  cat "$dest/patch.log" >&2
+  echo "final_source: eco/final.patch does not apply to the base" >&2
+  exit 1
+fi
+if [[ -n $(find "$dest" -name '*.rej' -o -name '*.orig') ]]; then
+  echo "final_source: rejected or offset hunks in $dest" >&2
+  exit 1
+fi
+
+# Vectors of the final model, checked against it and its unit cases
+python3 "$dest/model/make_vectors.py" --output "$dest/tests/cases"
+python3 "$dest/model/check_model.py" 2> "$dest/check_model.log" || { cat "$dest/check_model.log" >&2; exit 1; }
+python3 "$dest/model/rgs_model.py" $(dirname "$dest"/tests/cases/*/counts.hex)
+
+# Design file for sign-off, with the base's settings and the copy's sources. Its paths are relative to the
+# project root, from which sign-off runs.
+python3 - "$dest" <<'PYTHON'
+import json
+import sys
+
+dest = sys.argv[1].rstrip("/")
+design = json.load(open("designs/rgs.json"))
+design["files"] = ["%s/%s" % (dest, name) for name in design["files"]]
+design["spec"] = "%s/%s" % (dest, design["spec"])
+design["model"] = "%s/%s" % (dest, design["model"])
+bench = design["bench"]
+bench["files"] = ["%s/%s" % (dest, name) for name in bench["files"]]
+bench["data"] = ["%s/%s" % (dest, name) for name in bench["data"]]
+bench["defines"] = {"RGS_CASES": '"%s/tests/cases/"' % dest}
+with open("%s/designs/rgs_final.json" % dest, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+PYTHON
+echo "final_source: $dest ready"
