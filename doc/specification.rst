@@ -7,7 +7,8 @@ It takes gated photon-count histograms, corrects them for pile-up and detector
 efficiency, stitches the eight range gates of each pixel into one 400-bin
 histogram and sends the returns it finds in that histogram to the packer. It is
 one flat block in IHP SG13G2, clocked at 135 MHz (clk_core, 7.407 ns), with
-twelve SRAMs and about 31,000 cells. Registers sit on a 32-bit APB4 slave in
+twelve SRAMs and about 86,000 cells (the first plan's 31,000 did not hold
+for four lanes, as the run record of the first synthesis shows). Registers sit on a 32-bit APB4 slave in
 its own clock domain (pclk, 50 MHz).
 
 This document is the reference for the RTL, the reference model in model/ and

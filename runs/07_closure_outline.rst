@@ -90,6 +90,11 @@ placement, and the base goes on without it:
      - regions in global placement, all 13,828 placer buffers removed
      - -7.8 ns, 2,805 endpoints, stopped
 
+A fourth form (P13) kept the merge regions but placed for wire length
+only, so that the placer made no buffers of its own: repair at placement
+stopped at -1.6 ns with 3,785 endpoints, against +0.019 ns without the
+regions (P12).
+
 The placer's timing buffers belong to no region, and with the merge regions
 in force 3,833 of 13,828 landed more than 300 um from their nets (one at
 x = 20 um driven from x = 2,003 um, 0.39 pF). Four variants on P9's power

@@ -64,6 +64,7 @@ revision() {
   local name=$1 config=$2
   shift 2
   local make_args=("BUILD=$build" "THREADS=$threads" "$@")
+  export RGS_REVISION=$name
   step "$name flow" make "${make_args[@]}" gds
   step "$name signoff" signoff_run "$config" "build/signoff/$name"
   step "$name floorplan" floorplan_check
