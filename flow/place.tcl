@@ -100,67 +100,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Merge cells beyond the column's ends
-# The placer puts part of the top and bottom merges north of lane 0's upper
-# bank and south of lane 3's lower bank (588 and 464 cells at P12), and
-# their nets to the channel cross the SRAM (S2's and R2's worst paths).
-# Such cells go straight into their own channel, and a placer buffer whose
-# every connection is a moved cell goes with them, to their centre.
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-set banks {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_merge\[(\d)\]\.u_bank\[(\d)\]\.u_macro$} [plain_name $inst] -> lane buffer]} {
-    dict set banks $lane $buffer [$inst getBBox]
-  }
-}
-set channel_margin [expr {int(($macro_halo + 4.0) * $micron)}]
-set moved_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  if {![regexp {^u_merge\[(\d)\]\.} [plain_name $inst] -> lane]} continue
-  set lower [dict get $banks $lane 0]
-  set upper [dict get $banks $lane 1]
-  lassign [$inst getLocation] x y
-  if {$x < [$lower xMin] || $x >= [$lower xMax]} continue
-  if {$y >= [$lower yMax] && $y < [$upper yMin]} continue
-  set bottom [expr {[$lower yMax] + $channel_margin}]
-  set top [expr {[$upper yMin] - $channel_margin - [[$inst getMaster] getHeight]}]
-  $inst setLocation $x [expr {min(max($y, $bottom), $top)}]
-  dict set moved_cells [$inst getName] 1
-}
-set followers 0
-foreach inst [$block getInsts] {
-  if {[string match "u_*" [$inst getName]] || [[$inst getMaster] isBlock]} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  set all_moved 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} continue
-      if {![dict exists $moved_cells [$other_inst getName]]} {
-        set all_moved 0
-        break
-      }
-      lassign [$other_inst getLocation] other_x other_y
-      set sum_x [expr {$sum_x + $other_x}]
-      set sum_y [expr {$sum_y + $other_y}]
-      incr count
-    }
-    if {!$all_moved} break
-  }
-  if {$all_moved && $count} {
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    incr followers
-  }
-}
-puts "place: [dict size $moved_cells] merge cells moved into their channels, $followers placer buffers with them"
-
 # SRAM capture flops at their pins
 # Each A_DOUT drives one flop. It is put at the pin, in the first row clear
 # of the halo, so that the SRAM sees one short load (its tables end at
