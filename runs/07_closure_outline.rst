@@ -194,3 +194,51 @@ dividers follow at about -0.15 ns. Detailed routing was started on G5 with
 setup 0.08 ns short of the 0.1 ns this record set as the bar, because the
 flow's global-route estimates read about 0.6 ns worse than extraction on
 S2's database and the timing ECO now repairs on the sign-off's own scale.
+
+Detailed route and timing ECO (R2, F3)
+--------------------------------------
+
+R2 routed G5 with filler, three antenna rounds and no router marker left
+(5,569,084 um of wire, 746,670 vias). Both ECO rounds now read the routed
+database's extraction with the sign-off's capacitance scale at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow setup / fast hold, ns)
+     - R2
+     - after round 1
+     - F3, after round 2
+   * - setup WNS
+     - -1.163
+     - -1.342
+     - -0.405
+   * - setup TNS
+     - -15.224
+     - -24.053
+     - -1.283
+   * - hold WNS, fast
+     - +0.029
+     - +0.063
+     - +0.063
+   * - nets routed again
+     - \-
+     - 639
+     - 130
+
+Round 1's repair read +0.083 ns in its own session, but the merge nets that
+it resized were routed again round the bank, and the slow corner lost
+0.18 ns instead. Its log shows the cause on the worst path::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_merge\[0\].cell_1228/Y
+
+``u_merge[0].cell_1228`` stands in channel 0 (y = 1,372 um) and drives cells
+at y = 1,561 um, north of lane 0's upper bank, so its net crosses the SRAM.
+Round 2 took the worst paths to -0.405 ns. F3 uses 1,585,971 um2 of cells,
+51.4% of the rows, inside 52% +/- 1.
+
+P14 moved the 1,183 merge cells that stood beyond the column's ends into
+their channels after global placement. Placement read -0.040 ns, but repair
+on the global routes stood at -2.609 ns on ``u_merge[0].merged_word[54]``
+where G5 stood at -0.642 ns, so P14 was stopped and reverted (18a5392). The
+merge placement stays the open cause of the slow corner's misses.

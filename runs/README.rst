@@ -292,6 +292,36 @@ changed, as their record says.
      - \-
      - 1,582,912
      - 51.3%
+   * - R2
+     - G5, route stage of 5bf52b9
+     - detailed route (extracted, sign-off scale)
+     - -1.163
+     - -15.224
+     - +0.029
+     - 0
+     - 0 router markers
+     - \-
+     - \-
+   * - F3
+     - R2 after the ECO of 5bf52b9 (two rounds)
+     - final database
+     - -0.405
+     - -1.283
+     - +0.063
+     - 0
+     - \-
+     - 1,585,971
+     - 51.4%
+   * - P14
+     - flow of 43271dc (merge cells moved into their channels)
+     - global route repair, stopped
+     - -2.609
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -303,6 +333,6 @@ of the slow and fast corners. Their record is
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
 Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
-0.5 ns worse. Rows P5 to G5 are in ``07_closure_outline.rst``; from P12 on
+0.5 ns worse. Rows P5 to P14 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there.
