@@ -242,3 +242,86 @@ their channels after global placement. Placement read -0.040 ns, but repair
 on the global routes stood at -2.609 ns on ``u_merge[0].merged_word[54]``
 where G5 stood at -0.642 ns, so P14 was stopped and reverted (18a5392). The
 merge placement stays the open cause of the slow corner's misses.
+
+Sign-off of F3 (S3)
+-------------------
+
+S3 is ``signoff run signoff/rgs.toml --record`` on F3 (the steps of
+``make signoff``, run on the flow's stage outputs, not from a clean
+checkout)::
+
+    FAIL  drc          3 of 4 items passed, 2737 s
+            fail pending/rule/M2.b: nothing fails under the pending row rgs:drc:rule/M2.b: remove the row
+    OPEN  slack        56 of 57 items passed, 500 s
+            fail setup/func/slow_1p08V_125C: -0.40484 ns (at least 0), u_merge[1].peak_buffer[2]$_DFF_PN0_/Q to u_peak.field_sum[70]$_DFF_PN0_/D; 4 of 22630 endpoints miss, by 1.283 ns in all
+    FAIL  electrical   19 of 30 items passed, 497 s
+            fail slew/func/slow_1p08V_125C: 27 pins over; worst u_staging.sram_address[11]$_DFF_PN0_/D 3.183 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire38709/X 312.8 fF (at most 300)
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_staging.u_sram[0].u_macro/A_ADDR[2] 0.5197 ns (at most 0.476)
+            fail pending/fanout/*: nothing fails under the pending row rgs:electrical:fanout/*: remove the row
+            fail pending/port_buffers: nothing fails under the pending row rgs:electrical:port_buffers: remove the row
+    OPEN  clocks       21 of 24 items passed, 1028 s
+            fail slew/func/typ_1p20V_25C: 195.57 ps (at most 150), u_staging.capture_data[57]$_DFF_PN0_/CLK; 1 of 10810 pins over
+    SIGNOFF FAIL rgs-base (not signed off): 25 passed; failed: drc, electrical; open: slack, clocks
+
+The DRC deck finds no marker: the M2.b of S1 and S2 is gone with the
+narrowed via pads, and DRC and LVS (12 of 12) pass on the renamed vias.
+The fanout and scan-output buffer misses are gone too, and no SRAM output is
+over its 64 fF. Those three rows left signoff/pending. The goal on the die
+area passes (4,330,921 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S2 (old outline)
+     - S3
+   * - setup WNS func slow / typical / fast (ns)
+     - -0.703 / +1.833 / +2.558
+     - -0.405 / +1.924 / +2.594
+   * - endpoints missing, TNS (ns)
+     - 75, -10.29
+     - 4, -1.283
+   * - hold WNS fast / typical / slow (ns)
+     - +0.025 / +0.083 / +0.147
+     - +0.048 / +0.112 / +0.198
+   * - flow's own slow setup (ns)
+     - -0.193 (F2)
+     - -0.405 (F3)
+   * - slow-corner slew misses
+     - 76 pins, 3.24 ns
+     - 27 pins, 3.183 ns
+   * - clock-pin slew, typical
+     - 196 ps, 14 pins
+     - 196 ps, 1 pin
+   * - power, workload (clock)
+     - 129.5 mW (59.4)
+     - 103.4 mW (33.6)
+   * - static drop VDD / VSS
+     - 0.954% / 1.471%
+     - 0.286% / 0.639%
+   * - DRC markers
+     - 1 (M2.b)
+     - 0
+
+The flow's final slow slack (-0.405 ns) now equals the sign-off's
+(-0.40484 ns), and the flow's fast hold (+0.063 ns) stands 15 ps above the
+sign-off's +0.048 ns, within the 25 ps that correlation asks for. The drop
+uses the 200 feed points per net of ``scripts/ir_sources.py`` on the new
+outline.
+
+``scripts/check_clock.tcl`` on F3 with the per-corner parasitics reads
+insertion and skew of 2.533 / 0.672 ns slow, 1.680 / 0.493 ns typical and
+1.191 / 0.386 ns fast over all 10,389 clk_core sinks, SRAM clock pins
+included, and the port registers' mean insertion 2.212, 1.423 and 0.983 ns.
+The sign-off's clock check passes every skew item (its port skew is
+0.351 ns at slow over 135 port registers); its clock_skew figure of
+0.640 ns is a figure without a limit. The own check holds the spread of late
+arrivals over every sink to 0.6 ns, which the slow corner misses by 72 ps
+(own:clock_skew). The gated leaf that carries ``u_staging.capture_data[57]``
+misses the typical clock slew at 196 ps.
+
+Own checks on F3: utilization 51.4% (pass, 52% +/- 1), scan shift through
+all eight chains (pass), four-state reset (pass), TopMetal2 spacing (pass),
+clock checks as above, and the floorplan check's merge_cells item (fail,
+1,901 cells).

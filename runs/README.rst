@@ -312,6 +312,16 @@ changed, as their record says.
      - \-
      - 1,585,971
      - 51.4%
+   * - S3
+     - sign-off on F3, flow of 5bf52b9
+     - sign-off, every mode and corner
+     - -0.405
+     - -1.283
+     - +0.048
+     - 0
+     - 0
+     - 1,585,971
+     - 51.4%
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -333,6 +343,6 @@ of the slow and fast corners. Their record is
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
 Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
-0.5 ns worse. Rows P5 to P14 are in ``07_closure_outline.rst``; from P12 on
+0.5 ns worse. Rows P5 to S3 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there.

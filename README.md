@@ -12,41 +12,47 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off. The last full sign-off (run S2, `make signoff`
-on the flow of 676035f and the RTL of ee87314) was in the first 2,460 x
-1,640 um outline: 25 checks passed, and drc, slack, clocks and electrical
-failed. The block has since moved to its final outline, 2,548.80 x
-1,699.20 um (52% of the routed base's cells), and the flow was changed at
-each of S2's causes (runs/07_closure_outline.rst). The new outline has been
-placed (P12) and given its clock tree (C6), but it has not yet been routed
-or signed off, so the figures below are still S2's unless a row says
-otherwise. Every miss stands in `signoff/pending` with its figure and cause.
-The RTL is frozen (Specification, RTL freeze).
+The design is not signed off. The base stands in its final outline,
+2,548.80 x 1,699.20 um (52% of the routed base's cells), and the full
+sign-off has run on it in every mode (func, shift, capture) at every corner:
+run S3, `signoff run signoff/rgs.toml --record` on the final database F3 of
+the flow of 5bf52b9 and the RTL of ee87314 (the steps of `make signoff`, run
+on the flow's stage outputs rather than from a clean checkout). 25 checks
+pass, DRC and LVS among them; slack and clocks are open and electrical fails,
+and every miss stands in `signoff/pending` with its figure and cause. The
+RTL is frozen (Specification, RTL freeze). The final revision (eco/) passes
+its bench, coverage and mutants, and its layout is being built in the same
+outline (runs/07_closure_outline.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS -0.703 ns, TNS -10.29 ns, 75 of 22,630 endpoints | S2 |
-| clk_core setup, func, typical and fast | 7.407 ns | +1.833 ns typical, +2.558 ns fast | S2 |
-| hold, every mode and corner | met | +0.025 ns worst (fast), +0.083 ns typical, +0.147 ns slow | S2 |
-| shift and capture, 40 ns | met | setup +2.304 ns slow, hold +0.025 ns fast | S2 |
-| pclk | 20 ns | met in every mode and corner (inside S2's slack) | S2 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.597 ns and 0.585 ns slow, 1.291 ns and 0.378 ns fast (scripts/check_clock.tcl over all 10,389 sinks, SRAM clock pins included); the sign-off's own skew figure is 0.603 ns | S2 |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass; port registers within 0.348 ns of the mean arrival | S2 |
-| clock-pin slew, typical | at most 150 ps | 196 ps, 14 of 10,810 pins over (S2); 121 ps, none over, on the new tree with estimated wires (C6) | S2, C6 |
-| SRAM output loads | within the SRAM tables (64 fF) | one pin at 65.4 fF at the typical corner (the sign-off's electrical check, in signoff/pending) | S2 |
-| utilization, base | 52% +/- 1 on the final database | 57.4% in the old outline (F2); in the new outline 48.0% at placement (P12) and 50.8% after the tree (C6), final database not yet built | F2, P12, C6 |
-| static IR drop | at most 3% per rail | VDD 0.954% (11.4 mV), VSS 1.471% (17.7 mV), fed at the Integration notes' feed points | S2 |
-| power, workload | none set | 129.5 mW at 135 MHz (clock 59.4 mW, SRAMs 8.6 mW) | S2 |
-| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | bench, workload run |
-| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | bench, workload run |
-| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (floorplan of 5bf52b9) | P12 |
-| planned size | 89,000 cells (first synthesis plus the final revision's 2,500) | 86,214 cells, 83,714 logic (runs/01_first_synthesis.rst) | S2 |
-| cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | S2 |
-| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S2 |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches (S2); the merge's two forwarding branches are now an exclusion, proved unreachable by `make formal` | S2 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | mutants on 2c87421 |
-| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S2 |
-| DRC, LVS | clean | DRC: 1 marker (M2.b, in signoff/pending); LVS 12 of 12 items pass | S2 |
+| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS -0.405 ns, TNS -1.283 ns, 4 of 22,630 endpoints (merge to peak engine) | S3 |
+| clk_core setup, func, typical and fast | 7.407 ns | +1.924 ns typical, +2.594 ns fast | S3 |
+| hold, every mode and corner | met | +0.048 ns worst (fast), +0.112 ns typical, +0.198 ns slow | S3 |
+| shift and capture, 40 ns | met | setup +2.050 ns slow, hold +0.048 ns fast | S3 |
+| pclk | 20 ns | met in every mode and corner (inside S3's slack) | S3 |
+| flow against sign-off | within 25 ps | slow setup -0.405 ns in the flow (F3) against -0.40484 ns; fast hold +0.063 against +0.048 ns | F3, S3 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.533 / 0.672 ns slow (fails), 1.680 / 0.493 ns typical, 1.191 / 0.386 ns fast, over all 10,389 sinks with SRAM clock pins (scripts/check_clock.tcl); the sign-off's skew items pass, its clock_skew figure is 0.640 ns | F3, S3 |
+| port registers' insertion, for the neighbours | none set | 2.212 ns slow, 1.423 ns typical, 0.983 ns fast (mean over 115); port skew 0.351 ns slow | F3, S3 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | S3 |
+| clock-pin slew, typical | at most 150 ps | 196 ps, 1 of 10,810 pins over | S3 |
+| slew, capacitance, fanout | Liberty and SDC limits | 27 slow-corner slew misses (3.18 ns worst), one net at 312.8 fF against 300, one SRAM address pin at 0.520 ns against 0.476 at typical; fanout and every SRAM output pass | S3 |
+| utilization, base | 52% +/- 1 on the final database | 51.4% (1,585,971 um2 of cells in 3,086,538 um2 of rows); 48.0% at placement | F3, P12 |
+| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | S3 |
+| static IR drop | at most 3% per rail | VDD 0.286% (3.4 mV), VSS 0.639% (7.7 mV), fed at the Integration notes' feed points | S3 |
+| power, workload | none set | 103.4 mW at 135 MHz (clock 33.6 mW, SRAMs 8.6 mW) | S3 |
+| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | S3 bench, workload run |
+| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | S3 bench, workload run |
+| planned size | 89,000 cells (first synthesis plus the final revision's 2,500) | 86,214 cells, 83,714 logic | S3 |
+| cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | S3 |
+| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S3 |
+| coverage | 90% lines and branches | 99.85% lines, 99.22% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | S3 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | S3 |
+| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S3 |
+| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | S3 |
+| merge cells beside their banks | own floorplan check | 1,901 merge cells outside their channel and west mouth (fails) | F3 |
+
+Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
 The first planned size of 31,000 cells did not hold for this architecture:
 four lanes with a 12 x 16 product, a 16-step divider and a 16 x 16 factor
