@@ -1,12 +1,15 @@
 # Timing ECO on the routed database: setup and hold repair on extracted parasitics
 source flow/config.tcl
 read_corners
-# Two rounds: the first from the routed database, the second from the first's
-# result, each with parasitics extracted from its input
+# Three rounds, each from the previous one's result with parasitics
+# extracted from its input. A third round was added when the second left
+# 27 slew and one capacitance miss at the slow corner on nets that it had
+# routed again (F3).
 set round_name eco$::env(RGS_ECO_ROUND)
 switch $::env(RGS_ECO_ROUND) {
   1 { set eco_input route }
   2 { set eco_input eco1 }
+  3 { set eco_input eco2 }
   default { error "eco: no round $::env(RGS_ECO_ROUND)" }
 }
 read_db $build/$eco_input.odb

@@ -56,7 +56,8 @@ if "def_file" in globals():
     arguments = parser.parse_args(words)
 else:
     arguments = parser.parse_args()
-lef_files.insert(0, arguments.tech_lef)
+# KLayout reads LEF paths from the DEF's folder, so every path is made absolute
+lef_files.insert(0, os.path.abspath(arguments.tech_lef))
 
 errors = []
 started = time.time()
