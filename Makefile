@@ -31,7 +31,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco3.odb
+eco: $(BUILD)/eco4.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -97,7 +97,7 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 # Two ECO rounds, each on parasitics extracted from its input in a session of its own
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
-$(BUILD)/eco3.odb: $(BUILD)/eco.inputs
+$(BUILD)/eco4.odb: $(BUILD)/eco.inputs
 	RGS_EXTRACT_DB=$(BUILD)/route.odb RGS_EXTRACT_SPEF=$(BUILD)/route.spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log > /dev/null
 	RGS_ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco1.log > /dev/null
@@ -110,9 +110,13 @@ $(BUILD)/eco3.odb: $(BUILD)/eco.inputs
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco2.log > /dev/null
 	RGS_ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco3.log > /dev/null
 	@cat $(BUILD)/reports/eco3_summary.txt
+	RGS_EXTRACT_DB=$(BUILD)/eco3.odb RGS_EXTRACT_SPEF=$(BUILD)/eco3.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco3.log > /dev/null
+	RGS_ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco4.log > /dev/null
+	@cat $(BUILD)/reports/eco4_summary.txt
 
-$(BUILD)/finish.inputs: $(BUILD)/eco3.odb FORCE
-	$(call inputs,$(BUILD)/eco3.odb $(SDC) flow/config.tcl flow/finish.tcl)
+$(BUILD)/finish.inputs: $(BUILD)/eco4.odb FORCE
+	$(call inputs,$(BUILD)/eco4.odb $(SDC) flow/config.tcl flow/finish.tcl)
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
 	@cat $(BUILD)/reports/finish_summary.txt

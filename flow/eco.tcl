@@ -1,15 +1,17 @@
 # Timing ECO on the routed database: setup and hold repair on extracted parasitics
 source flow/config.tcl
 read_corners
-# Three rounds, each from the previous one's result with parasitics
-# extracted from its input. A third round was added when the second left
-# 27 slew and one capacitance miss at the slow corner on nets that it had
-# routed again (F3).
+# Three rounds of repair, each from the previous one's result with
+# parasitics extracted from its input, then a fourth that only buffers the
+# drivers still over a slew or capacitance limit. The third round was added
+# when the second left 27 slew misses and one capacitance miss at the slow
+# corner (F3), the fourth when the third left the same ones (F4).
 set round_name eco$::env(RGS_ECO_ROUND)
 switch $::env(RGS_ECO_ROUND) {
   1 { set eco_input route }
   2 { set eco_input eco1 }
   3 { set eco_input eco2 }
+  4 { set eco_input eco3 }
   default { error "eco: no round $::env(RGS_ECO_ROUND)" }
 }
 read_db $build/$eco_input.odb
@@ -94,13 +96,63 @@ remove_fillers
 # The margins reach the typical corner's tighter limits on the SRAM inputs
 # (0.476 ns against 0.6 ns at the slow corner) and keep SRAM outputs inside
 # their tables (0.064 pF).
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
-unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin 0.06 -verbose
-set_dont_use $dont_use_cells
-read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+if {$::env(RGS_ECO_ROUND) < 4} {
+  repair_design -slew_margin 25 -cap_margin 20
+  repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use sg13g2_dlygate*
+  repair_timing -hold -hold_margin 0.06 -verbose
+  set_dont_use $dont_use_cells
+  read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+} else {
+  # Drivers left over the slew or capacitance limit
+  # Three rounds of repair_design left a few nets that route round a staging
+  # SRAM (3.18 ns at the slow corner on u_staging.sram_address[11], RSZ-0075
+  # on its rebuffering). The driver of every net with a pin over its limit
+  # at the slow corner gets an sg13g2_buf_8 beside it, which takes over all
+  # of the net's loads.
+  tee -variable violators -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set slash [string last / $pin_name]
+    set cell_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set pin [get_pins -quiet $cell_name/[string range $pin_name [expr {$slash + 1}] end]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} continue
+    set driver [clock_net_driver $db_net]
+    if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+    dict set drivers [$db_net getName] $driver
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  dict for {net_name driver} $drivers {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] || ![llength $loads]} continue
+    set load_net [odb::dbNet_create $block ${round_name}_slew_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master ${round_name}_slew_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $net_name gets [$buffer getName] after [[$driver getInst] getName]"
+    incr index
+  }
+  puts "eco: $index drivers buffered for slew and capacitance"
+}
 
 # Clock nets over the fanout limit or spread apart
 split_clock_nets $block $round_name

@@ -1,7 +1,7 @@
 # Finish: final database and DEF, then extracted timing for the reports
 source flow/config.tcl
 read_corners
-read_db $build/eco3.odb
+read_db $build/eco4.odb
 set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 source $platform/setRC.tcl
