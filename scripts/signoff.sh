@@ -4,7 +4,10 @@ set -uo pipefail
 
 build=${BUILD:-build/rgs}
 threads=${THREADS:-8}
-summary=build/signoff/own_checks.txt
+# REVISIONS="base" or "final" signs off one revision alone, so that the two
+# can run side by side; each run keeps its own summary
+revisions=${REVISIONS:-base final}
+summary=build/signoff/own_checks_${revisions// /_}.txt
 passed=0
 failed=0
 failures=()
@@ -80,15 +83,28 @@ revision() {
   step "$name tm2" make "${make_args[@]}" tm2-check
 }
 
-revision base signoff/rgs.toml
+for name in $revisions; do
+  case $name in
+    base)
+      build=${BUILD:-build/rgs}
+      revision base signoff/rgs.toml
+      ;;
+    final)
+      # The final revision, built from a patched copy of the base's sources
+      step "final source" make final-source
+      build=build/final
+      revision final signoff/rgs_final.toml DESIGN=build/final/src/designs/rgs_final.json
+      ;;
+    *)
+      step "revision $name" false
+      ;;
+  esac
+done
 
-# The final revision, built from a patched copy of the base's sources
-step "final source" make final-source
-build=build/final
-revision final signoff/rgs_final.toml DESIGN=build/final/src/designs/rgs_final.json
-
-step tm2-bad-input make tm2-check-bad
-step gds-bad-input make gds-bad
+if [[ " $revisions " == *" base "* ]]; then
+  step tm2-bad-input make tm2-check-bad
+  step gds-bad-input make gds-bad
+fi
 
 echo
 if ((failed > 0)); then
