@@ -94,7 +94,7 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
 	@cat $(BUILD)/reports/route_summary.txt
 
-# Two ECO rounds, each on parasitics extracted from its input in a session of its own
+# Four ECO rounds, each on parasitics extracted from its input in a session of its own
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
 $(BUILD)/eco4.odb: $(BUILD)/eco.inputs

@@ -325,3 +325,19 @@ Own checks on F3: utilization 51.4% (pass, 52% +/- 1), scan shift through
 all eight chains (pass), four-state reset (pass), TopMetal2 spacing (pass),
 clock checks as above, and the floorplan check's merge_cells item (fail,
 1,901 cells).
+
+Third and fourth ECO rounds (F4)
+--------------------------------
+
+Round 3 ran the same repair as rounds 1 and 2 on F3's extraction (flow of
+d9660cc). It took the slow corner to +0.043 ns of setup with +0.063 ns of
+fast hold at 51.4%, but left the 27 slow-corner slew misses and the
+capacitance miss round staging SRAM 0, and its log showed RSZ-0075
+(makeBufferedNet failed) on their rebuffering. A partial sign-off of F4 (S4: slack and electrical, stopped when
+the machine was shut down) passed all 57 slack items and showed the same
+electrical misses as S3. Round 4 (2b822b9) therefore does no repair of its
+own: it reads ``report_check_types -max_slew -max_capacitance -violators``
+at the slow corner and puts an sg13g2_buf_8 beside the driver of each net
+with a pin over its limit, which takes over all of the net's loads. The
+database and logs of F4 and S4 went with that machine, so the figures above
+are the ones printed then, and F4 has no area figure in the table of runs.

@@ -322,6 +322,26 @@ changed, as their record says.
      - 0
      - 1,585,971
      - 51.4%
+   * - F4
+     - F3 after the third ECO round (d9660cc)
+     - final database
+     - +0.043
+     - 0.000
+     - +0.063
+     - 0
+     - \-
+     - not kept
+     - 51.4%
+   * - S4
+     - sign-off of F4, slack and electrical only, stopped
+     - sign-off, slack and electrical
+     - 57 of 57 slack items pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped

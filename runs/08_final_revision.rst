@@ -1,0 +1,76 @@
+Final revision in the frozen floorplan
+======================================
+
+This record builds the final revision (``eco/final.patch``: inverse-variance
+weighting of each overlap, Specification, Merge) in the base's outline, pins,
+macros and power grid, and gives the runs of this session's clean rebuild of
+both revisions.
+
+Source
+------
+
+``make final`` applies the patch to a copy of the base's sources
+(``scripts/final_source.sh``) and runs the base's flow on it into
+build/final. Synthesis of the copy gives 91,026 cells against the base's
+86,226 (``reports/synth_units.txt`` of both builds)::
+
+    unit                base    final
+    u_merge[0..3]       2864     3927   each
+    u_gain             11412    11793
+    u_peak             31790    31961
+    total              86226    91026
+
+Cone ECO or re-placement
+------------------------
+
+There are two ways to build the final revision from the base: copy the
+fan-in cones of the changed registers into the base's routed database,
+or place the final revision's standard cells again inside the frozen
+floorplan. The cone ECO was not run. The change lands in all four merges
+(1,063 more cells each) and the gain unit (381 more), and the merges' cells
+sit in the bank column's channels and west mouth, where the base's last
+misses come from nets that detour round the SRAMs (runs/07). Adding 4,800
+cells into those channels of a routed database at 51.4% would leave the
+detours in place and add to them. The re-placed revision was judged instead
+at placement and at global route, where it stood within reach of the ECO
+rounds, and that decided it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow of 2b822b9)
+     - base
+     - final
+   * - placement: slow setup WNS (ns)
+     - +0.019
+     - +0.041
+   * - placement: utilization
+     - 48.0%
+     - 51.0%
+   * - clock tree and repair: slow setup / fast hold WNS (ns)
+     - -0.010 / +0.089
+     - -0.030 / +0.092
+   * - clock tree and repair: utilization
+     - 50.8%
+     - 54.4%
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: slow setup / fast hold WNS (ns)
+     - -0.179 / -0.018
+     - -0.542 / -0.011
+   * - global route: utilization
+     - 51.3%
+     - 54.9%
+
+The same floorplan, pin, macro and power-grid scripts run on both, so
+outline, pins, macros and grid are the base's by construction. The
+final revision's sign-off holds outline, pins and pin order, and the grid's
+TopMetal1 straps and TopVia1 cuts, against the base's final database
+(``[frozen]`` in ``signoff/rgs_final.toml``).
+
+The final revision's worst path at global route is the base's kind of path:
+``u_merge[3].parked_buffer`` to ``merged_word[25]``, where
+``u_merge[3].cell_2070`` (sg13g2_o21ai_1) drives 0.151 pF with 2.27 ns of
+slew round a bank, and the launch clock arrives 0.30 ns after the capture
+clock.
