@@ -152,6 +152,49 @@ if {$::env(RGS_ECO_ROUND) < 4} {
     incr index
   }
   puts "eco: $index drivers buffered for slew and capacitance"
+
+  # Far sinks on tree nets
+  # The tree builder hangs some registers on nets that also drive the next
+  # level's buffers, up to 420 um from their driver. The longest of those
+  # wires gave u_staging.capture_data[57] 196 ps of clock slew at the
+  # typical corner (run S3) against 150 ps. Each register clock pin more
+  # than 300 um from the driver of such a net gets an sg13g2_buf_4 beside it.
+  set far_index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} continue
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+        incr buffers
+      } elseif {[string match $scan_flop_pattern $master_name]} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$buffers} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= 300000} continue
+      set sink_net [odb::dbNet_create $block clknet_${round_name}_far_$far_index]
+      $sink_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_${round_name}_far_$far_index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $sink_net
+      $iterm disconnect
+      $iterm connect $sink_net
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco: %s, %.0f um from the driver of %s, gets %s" [[$iterm getInst] getName] [expr {$distance / 1000.0}] [$net getName] [$buffer getName]]
+      incr far_index
+    }
+  }
+  puts "eco: $far_index far clock sinks buffered"
 }
 
 # Clock nets over the fanout limit or spread apart
