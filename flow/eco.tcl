@@ -3,7 +3,8 @@ source flow/config.tcl
 read_corners
 # Three rounds of repair, each from the previous one's result with
 # parasitics extracted from its input, then a fourth that only buffers the
-# drivers still over a slew or capacitance limit. The third round was added
+# drivers still over a slew or capacitance limit and the registers that hang
+# far from their driver on a tree net. The third round was added
 # when the second left 27 slew misses and one capacitance miss at the slow
 # corner (F3), the fourth when the third left the same ones (F4).
 set round_name eco$::env(RGS_ECO_ROUND)
