@@ -94,26 +94,22 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
 	@cat $(BUILD)/reports/route_summary.txt
 
-# Four ECO rounds, each on parasitics extracted from its input in a session of its own
-$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
-	$(call inputs,$(BUILD)/route.odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
-$(BUILD)/eco4.odb: $(BUILD)/eco.inputs
-	RGS_EXTRACT_DB=$(BUILD)/route.odb RGS_EXTRACT_SPEF=$(BUILD)/route.spef \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log > /dev/null
-	RGS_ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco1.log > /dev/null
-	@cat $(BUILD)/reports/eco1_summary.txt
-	RGS_EXTRACT_DB=$(BUILD)/eco1.odb RGS_EXTRACT_SPEF=$(BUILD)/eco1.spef \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco1.log > /dev/null
-	RGS_ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco2.log > /dev/null
-	@cat $(BUILD)/reports/eco2_summary.txt
-	RGS_EXTRACT_DB=$(BUILD)/eco2.odb RGS_EXTRACT_SPEF=$(BUILD)/eco2.spef \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco2.log > /dev/null
-	RGS_ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco3.log > /dev/null
-	@cat $(BUILD)/reports/eco3_summary.txt
-	RGS_EXTRACT_DB=$(BUILD)/eco3.odb RGS_EXTRACT_SPEF=$(BUILD)/eco3.spef \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco3.log > /dev/null
-	RGS_ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco4.log > /dev/null
-	@cat $(BUILD)/reports/eco4_summary.txt
+# Four ECO rounds, each a stage of its own on parasitics extracted from its
+# input in a session of its own, so that a run cut off in a round resumes
+# there. Arguments: round, input stage.
+define eco_round
+$(BUILD)/eco$(1).inputs: $(BUILD)/$(2).odb FORCE
+	$$(call inputs,$(BUILD)/$(2).odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
+$(BUILD)/eco$(1).odb: $(BUILD)/eco$(1).inputs
+	RGS_EXTRACT_DB=$(BUILD)/$(2).odb RGS_EXTRACT_SPEF=$(BUILD)/$(2).spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$(2).log > /dev/null
+	RGS_ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco$(1).log > /dev/null
+	@cat $(BUILD)/reports/eco$(1)_summary.txt
+endef
+$(eval $(call eco_round,1,route))
+$(eval $(call eco_round,2,eco1))
+$(eval $(call eco_round,3,eco2))
+$(eval $(call eco_round,4,eco3))
 
 $(BUILD)/finish.inputs: $(BUILD)/eco4.odb FORCE
 	$(call inputs,$(BUILD)/eco4.odb $(SDC) flow/config.tcl flow/finish.tcl)
