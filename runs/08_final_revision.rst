@@ -74,3 +74,27 @@ The final revision's worst path at global route is the base's kind of path:
 ``u_merge[3].cell_2070`` (sg13g2_o21ai_1) drives 0.151 pF with 2.27 ns of
 slew round a bank, and the launch clock arrives 0.30 ns after the capture
 clock.
+
+Rebuild from the committed files
+--------------------------------
+
+The machine that held F3 and F4 was replaced, so both revisions were built
+again from an empty build folder with the flow of 2b822b9 (base: 8 threads;
+final: 7 threads, side by side). The base repeated R2 and F3 to the
+picosecond: global route -0.179 ns, routed and extracted -1.163 ns, after
+the second ECO round -0.405 ns and +0.063 ns of fast hold. The thread count
+and the inputs fix the result.
+
+The final revision routed (RF1) with no router marker after three antenna
+rounds. On its extraction, with the sign-off's scale, it starts its ECO from
+further back than the base::
+
+    slow  setup WNS  -1.702 ns  TNS  -156.705 ns
+    slow  hold  WNS   0.044 ns  TNS     0.000 ns
+    fast  setup WNS   2.424 ns  TNS     0.000 ns
+    fast  hold  WNS   0.016 ns  TNS     0.000 ns
+
+against the base's -1.163 ns and -15.224 ns on R2, ten times the base's
+TNS. Its paths at global route were the merges' weighting paths through nets
+that detour round a bank (above); the routed database's paths have not been
+read yet. Its first ECO round took over 1.5 hours on 7 threads.

@@ -342,6 +342,16 @@ changed, as their record says.
      - \-
      - \-
      - \-
+   * - RF1
+     - final revision, flow of 2b822b9, routed and extracted
+     - detailed route
+     - -1.702
+     - -156.705
+     - +0.016
+     - 0
+     - 0
+     - \-
+     - 54.9% (global route)
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -365,4 +375,5 @@ Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
-placement experiments X, Y, Z and V are listed there.
+placement experiments X, Y, Z and V are listed there. Row RF1, the final
+revision, is in ``08_final_revision.rst``.
