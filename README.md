@@ -12,7 +12,8 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off. The base stands in its final outline,
+The design is not signed off, and release 1.0 has not been made: neither
+revision has a SIGNOFF PASS. The base stands in its final outline,
 2,548.80 x 1,699.20 um (52% of the routed base's cells), and the full
 sign-off has run on it in every mode (func, shift, capture) at every corner:
 run S3, `signoff run signoff/rgs.toml --record` on the final database F3 of
@@ -20,9 +21,17 @@ the flow of 5bf52b9 and the RTL of ee87314 (the steps of `make signoff`, run
 on the flow's stage outputs rather than from a clean checkout). 25 checks
 pass, DRC and LVS among them; slack and clocks are open and electrical fails,
 and every miss stands in `signoff/pending` with its figure and cause. The
-RTL is frozen (Specification, RTL freeze). The final revision (eco/) passes
-its bench, coverage and mutants, and its layout is being built in the same
-outline (runs/07_closure_outline.rst).
+table below gives S3's figures. Two more ECO rounds followed (runs/07): the
+third took the flow's slow slack to +0.043 ns (F4, whose partial sign-off
+S4 passed all 57 slack items), and the fourth buffers the drivers still over
+their slew or capacitance limits and the registers hung far from their
+clock driver. Both revisions are being rebuilt from the committed files on
+a new machine; the rebuilt base repeats F3 exactly, and its fourth round and
+sign-off have not finished. The RTL is frozen (Specification, RTL freeze).
+
+The final revision (eco/) is routed in the same outline, pins, macros and
+power grid and is in its ECO rounds (runs/08_final_revision.rst); it has no
+sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,6 +60,18 @@ outline (runs/07_closure_outline.rst).
 | routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S3 |
 | DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | S3 |
 | merge cells beside their banks | own floorplan check | 1,901 merge cells outside their channel and west mouth (fails) | F3 |
+
+Final revision, as far as it has run (flow of 2b822b9, runs/08_final_revision.rst):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| outline, pins, macros, power grid | the base's | the base's floorplan, pin, macro and grid scripts; the sign-off's frozen check has not run yet | RF1 |
+| planned size | 89,000 cells | 91,026 cells in synthesis (the base 86,226) | RF1 synthesis |
+| utilization | about 56% | 51.0% at placement, 54.4% after the tree, 54.9% at global route | RF1 |
+| clk_core setup, func, slow | 7.407 ns | +0.041 ns at placement, -0.542 ns at global route, -1.702 ns (TNS -156.7 ns) routed and extracted, before the ECO rounds | RF1 |
+| hold, fast | met | +0.016 ns routed and extracted, before the ECO rounds | RF1 |
+| routing | clean | 0 router markers, 0 antenna nets after three antenna rounds | RF1 |
+| every other target | as for the base | not run | |
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
