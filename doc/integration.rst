@@ -306,5 +306,6 @@ revisions.
 
 The final revision is built from the base's sources with ``eco/final.patch``
 applied to a copy, and its sign-off holds it to the base's outline, pins and
-pin order. Its layout has not been built yet, so its views and clock figures
-will follow once it is routed.
+pin order. Its layout is routed in the base's floorplan and is in its timing
+ECO (run RF1); its views and clock figures will follow once it has passed
+through the ECO and the sign-off.
