@@ -341,3 +341,34 @@ at the slow corner and puts an sg13g2_buf_8 beside the driver of each net
 with a pin over its limit, which takes over all of the net's loads. The
 database and logs of F4 and S4 went with that machine, so the figures above
 are the ones printed then, and F4 has no area figure in the table of runs.
+
+Clock balance trial (experiment B1) and far clock sinks
+-------------------------------------------------------
+
+The slow corner's arrivals on the tree stage's database (C6's placement,
+estimated wires, both corners loaded) run from 2.168 to 2.839 ns, 0.671 ns
+apart; 1% of the 10,389 sinks come before 2.176 ns and 1% after 2.621 ns.
+The latest are the peak engine's registers in the east strip
+(``u_peak.y_left``, ``pair``, ``window``), the earliest lane dividers, gain
+delay-line registers and staging capture registers near the trunks. B1, a
+scratch script on that database, put an sg13g2_buf_4 between the driver and
+the sinks of each leaf net whose earliest sink came more than 0.5 ns before
+the latest sink of the tree and whose latest sink stayed 0.15 ns below it::
+
+    balance: 1670 leaf nets, arrivals 2.168 to 2.839 ns at the slow corner, skew 0.671 ns
+    balance: 104 leaf nets lifted by 138 buffers
+    balance: arrivals 2.340 to 2.875 ns after the lift
+
+Before repair that cost setup and hold (slow setup -0.174 ns, fast hold
+-0.031 ns, on estimates); repair_timing then mended 87 setup endpoints and
+inserted 258 hold buffers in the same session. B1 was not carried into the
+flow: on the routed database it needs its own stage with a repair and a
+route (about 35 minutes a revision here), and it has not been tried on
+extracted parasitics, so own:clock_skew stays open.
+
+A read of R2's database found 3,363 register clock pins on tree nets that
+also drive the next level's buffers, where the tree builder hung them. Most
+are within 150 um of their driver; five are more than 300 um away, among
+them ``u_staging.capture_data[57]`` at 377 um, the pin of S3's typical clock
+slew miss. The fourth ECO round gives those five a buffer of their own
+(7cb3c13).
