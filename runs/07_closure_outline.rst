@@ -346,8 +346,11 @@ Clock balance trial (experiment B1) and far clock sinks
 -------------------------------------------------------
 
 The slow corner's arrivals on the tree stage's database (C6's placement,
-estimated wires, both corners loaded) run from 2.168 to 2.839 ns, 0.671 ns
-apart; 1% of the 10,389 sinks come before 2.176 ns and 1% after 2.621 ns.
+estimated wires) run from 2.069 to 2.695 ns in a session with the slow
+corner alone, as ``scripts/check_clock.tcl`` reads them; 1% of the 10,389
+sinks come before 2.176 ns and 1% after 2.621 ns. With both corners loaded
+and the flow's per-corner RC, as B1 reads them, they run from 2.168 to
+2.839 ns.
 The latest are the peak engine's registers in the east strip
 (``u_peak.y_left``, ``pair``, ``window``), the earliest lane dividers, gain
 delay-line registers and staging capture registers near the trunks. B1, a
