@@ -97,4 +97,15 @@ further back than the base::
 against the base's -1.163 ns and -15.224 ns on R2, ten times the base's
 TNS. Its paths at global route were the merges' weighting paths through nets
 that detour round a bank (above); the routed database's paths have not been
-read yet. Its first ECO round took over 1.5 hours on 7 threads.
+read yet. Its first ECO round took 1.9 hours on 7 threads, routed 1,298
+nets again with no marker after three antenna rounds, and read on its own
+extraction::
+
+    slow  setup WNS  -2.087 ns  TNS  -109.120 ns
+    slow  hold  WNS   0.134 ns  TNS     0.000 ns
+    fast  setup WNS   2.426 ns  TNS     0.000 ns
+    fast  hold  WNS   0.062 ns  TNS     0.000 ns
+
+As on the base, where round 1 went from -1.163 to -1.342 ns, the first
+round's resized nets were routed again and the worst path lost; TNS fell by
+a third. Rounds 2 to 4 were running when the session's runs stopped.
