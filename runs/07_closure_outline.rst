@@ -375,3 +375,129 @@ are within 150 um of their driver; five are more than 300 um away, among
 them ``u_staging.capture_data[57]`` at 377 um, the pin of S3's typical clock
 slew miss. The fourth ECO round gives those five a buffer of their own
 (7cb3c13).
+
+Fourth ECO round (F5) and sign-off of the base (S5)
+---------------------------------------------------
+
+The rebuilt base ran round 4 of the flow of 7cb3c13 on its third round's
+extraction (8 threads), then the finish and GDS stages. Round 4 put an
+sg13g2_buf_8 after 13 drivers still over a slew or capacitance limit at the
+slow corner (six of them u_staging's SRAM address and request drivers round
+staging SRAM 0) and gave the five far clock sinks a buffer each, then routed
+168 nets again with no router marker after one antenna round
+(``reports/eco4_summary.txt``, ``reports/finish_summary.txt``)::
+
+    eco: 13 drivers buffered for slew and capacitance
+    eco: 5 far clock sinks buffered
+    slow  setup WNS   0.047 ns  TNS     0.000 ns
+    slow  hold  WNS   0.203 ns  TNS     0.000 ns
+    fast  setup WNS   2.570 ns  TNS     0.000 ns
+    fast  hold  WNS   0.063 ns  TNS     0.000 ns
+    standard cell area 1586484 um2, row area 3086538 um2, utilization 51.4%
+
+The flow's report lists one fanout item, ``place28938/X`` at 10 against 8:
+three of its ten loads are the sg13g2_antennanp diodes at staging SRAM 0,
+which the sign-off counts as capacitance and not as fanout (its note), so
+its fanout items pass.
+
+S5 is ``REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make signoff`` on the
+commit 9cae8f1, whose flow stage found every stage up to date in the build
+folder of this rebuild (the steps of ``make signoff``, not from an empty
+folder)::
+
+    PASS  electrical   28 of 28 items passed, 1095 s
+    PASS  slack        57 of 57 items passed, 1105 s
+    PASS  clocks       24 of 24 items passed, 1771 s
+    PASS  ir           2 of 2 items passed, 2026 s
+    PASS  lvs          12 of 12 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 6590 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rgs-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S3 (F3)
+     - S5 (F5)
+   * - setup WNS func slow / typical / fast (ns)
+     - -0.405 / +1.924 / +2.594
+     - +0.047 / +1.927 / +2.597
+   * - hold WNS fast / typical / slow (ns)
+     - +0.048 / +0.112 / +0.198
+     - +0.063 / +0.114 / +0.203
+   * - flow's own slow setup / fast hold (ns)
+     - -0.405 / +0.063
+     - +0.047 / +0.063
+   * - slow-corner slew and capacitance misses
+     - 27 pins, 1 net
+     - none
+   * - clock-pin slew, typical (sign-off)
+     - 196 ps, 1 pin over
+     - 116 ps
+   * - sign-off clock_skew figure (ns)
+     - 0.640
+     - 0.649
+   * - power, workload (clock)
+     - 103.4 mW (33.6)
+     - 103.4 mW (33.6)
+   * - static drop VDD / VSS
+     - 0.286% / 0.639%
+     - 0.286% / 0.639%
+   * - cell area, utilization
+     - 1,585,971 um2, 51.4%
+     - 1,586,484 um2, 51.4%
+
+The flow's slack lies within 1 ps of the sign-off's at both corners: slow
+setup +0.047 ns against +0.04673 ns, fast hold +0.063 ns against
++0.063258 ns. The worst slow path is
+``u_merge[3].forward`` to ``u_merge[3].merged_word[47]``
+(``reports/finish_setup_slow.txt``), the forwarding select through three
+sg13g2_buf_1 stages to the merge's field adders; the worst fast hold path is
+``u_gain.hold_previous_gain[13]`` to ``u_gain.g_pixel[1].tail[0]``.
+
+The own checks of the same run on F5
+(``build/signoff/own_checks_base.txt``): utilization 51.4% (pass),
+insertion 2.494 / 1.661 / 1.178 ns at slow, typical and fast (pass), skew
+0.682 ns at slow (fails 0.6 ns), 0.503 ns typical and 0.394 ns fast (pass),
+clock-pin slew 116 ps at typical (pass, no pin over 150 ps), the port
+registers' insertion 2.152 / 1.387 / 0.956 ns (mean over 115), and the
+floorplan check's merge_cells item fails with 1,900 cells. The scan shift
+passes through all eight chains (10,810 flops, 1,739 cycles), and the
+four-state reset and TopMetal2 checks pass; every bad input was rejected.
+The run ends ``signoff: 13 passed, 2 failed`` (base floorplan, base
+clock-slow). Both misses stand in signoff/pending.
+
+Clock balance on the routed database (experiment B2)
+----------------------------------------------------
+
+B2 ran the balance script of B1, unchanged apart from its input, on F5's
+database and extraction (4 threads, scratch build folder): each leaf net
+whose earliest sink came more than 0.5 ns before the latest got up to three
+sg13g2_buf_4 stages at its driver, at an assumed 0.10 ns a stage, followed
+by setup and hold repair and a route of the changed nets::
+
+    balance: 1672 leaf nets, arrivals 1.812 to 2.494 ns at the slow corner, skew 0.682 ns
+    balance: 153 leaf nets lifted by 192 buffers
+    [INFO RSZ-0032] Inserted 129 hold buffers.
+    balance: 1397 nets to route again
+    router violations 0
+
+On its own extraction ``scripts/check_clock.tcl`` read::
+
+    FAIL  skew slow              0.708 ns (1.996 to 2.703 ns, from u_peak.centre_tag[1]$_DFF_PN0_/CLK)
+    PASS  skew typ               0.440 ns (1.272 to 1.712 ns)
+    FAIL  slew typ               241 ps at u_staging.capture_data[81]$_DFF_PN0_/CLK, 14 pins over 150 ps
+    PASS  skew fast              0.344 ns (0.834 to 1.178 ns)
+
+and the slow corner's setup fell to -0.04 ns at ``u_coef.capture_data[89]``.
+The early side rose by 0.18 ns as planned, but a lifted leaf in the lanes
+(``u_lane[0].g_divide[3].bits_in[2]``) became the latest sink at 2.703 ns:
+on routed wires a stage of sg13g2_buf_4 driving a whole leaf costs more than
+the 0.10 ns assumed from the tree stage's estimates, and a lone buf_4 on a
+long leaf breaks the typical clock-pin slew. B2 was not carried into the
+flow. A balance that closes the slow corner's spread would have to measure
+each stage's delay on the leaf it drives and size the stage to the leaf's
+load; that was not written. The slow-corner skew stays open
+(own:clock_skew), after the trunk trials and the pin buffer of runs/05, B1
+and B2.

@@ -342,6 +342,36 @@ changed, as their record says.
      - \-
      - \-
      - \-
+   * - F5
+     - F3's rebuild after rounds 3 and 4 of the ECO (7cb3c13)
+     - final database
+     - +0.047
+     - 0.000
+     - +0.063
+     - 0
+     - 0 router markers
+     - 1,586,484
+     - 51.4%
+   * - S5
+     - sign-off on F5, commit 9cae8f1
+     - sign-off, every mode and corner: SIGNOFF PASS
+     - +0.047
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 1,586,484
+     - 51.4%
+   * - B2
+     - experiment: clock balance of B1 on F5, then repair and route
+     - detailed route (extracted)
+     - -0.04
+     - \-
+     - \-
+     - 0
+     - 0 router markers
+     - \-
+     - \-
    * - RF1
      - final revision, flow of 2b822b9, routed and extracted
      - detailed route
@@ -373,7 +403,7 @@ of the slow and fast corners. Their record is
 a scratch copy of the flow on the P4 placement of the RTL before ee87314.
 Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
-0.5 ns worse. Rows P5 to S3 are in ``07_closure_outline.rst``; from P12 on
+0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there. Row RF1, the final
 revision, is in ``08_final_revision.rst``.

@@ -12,54 +12,54 @@ gating.
 
 ## Targets and measured results
 
-The design is not signed off, and release 1.0 has not been made: neither
-revision has a SIGNOFF PASS. The base stands in its final outline,
-2,548.80 x 1,699.20 um (52% of the routed base's cells), and the full
-sign-off has run on it in every mode (func, shift, capture) at every corner:
-run S3, `signoff run signoff/rgs.toml --record` on the final database F3 of
-the flow of 5bf52b9 and the RTL of ee87314 (the steps of `make signoff`, run
-on the flow's stage outputs rather than from a clean checkout). 25 checks
-pass, DRC and LVS among them; slack and clocks are open and electrical fails,
-and every miss stands in `signoff/pending` with its figure and cause. The
-table below gives S3's figures. Two more ECO rounds followed (runs/07): the
-third took the flow's slow slack to +0.043 ns (F4, whose partial sign-off
-S4 passed all 57 slack items), and the fourth buffers the drivers still over
-their slew or capacitance limits and the registers hung far from their
-clock driver. Both revisions are being rebuilt from the committed files on
-a new machine; the rebuilt base repeats F3 exactly, and its fourth round and
-sign-off have not finished. The RTL is frozen (Specification, RTL freeze).
+The base revision has a SIGNOFF PASS: run S5, `REVISIONS=base
+SIGNOFF_ARGS=--record THREADS=8 make signoff` on commit 9cae8f1 (flow of
+7cb3c13, RTL of ee87314), signed off in every mode (func, shift, capture) at
+every corner with all 29 applicable checks passing, DRC and LVS among them.
+The run's flow step found every stage up to date in the build folder of this
+session's rebuild, which was built from the committed files from an empty
+folder with the same flow; it was not a run from a clean checkout.
+runs/signoff.csv holds S5's recorded figures. Two of the project's own checks
+fail on the same database and stand in `signoff/pending`: the clock skew at
+the slow corner (0.682 ns against 0.6 ns) and the floorplan check's
+merge_cells item (1,900 merge cells outside their channels). `make signoff`
+as a whole therefore fails, and the base is not fully signed off against the
+project's own targets. The RTL is frozen (Specification, RTL freeze).
 
-The final revision (eco/) is routed in the same outline, pins, macros and
-power grid and is in its ECO rounds (runs/08_final_revision.rst); it has no
-sign-off run yet.
+Release 1.0 has not been made: the final revision (eco/) is routed in the
+same outline, pins, macros and power grid and is in its last ECO round
+(runs/08_final_revision.rst); it has no sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS -0.405 ns, TNS -1.283 ns, 4 of 22,630 endpoints (merge to peak engine) | S3 |
-| clk_core setup, func, typical and fast | 7.407 ns | +1.924 ns typical, +2.594 ns fast | S3 |
-| hold, every mode and corner | met | +0.048 ns worst (fast), +0.112 ns typical, +0.198 ns slow | S3 |
-| shift and capture, 40 ns | met | setup +2.050 ns slow, hold +0.048 ns fast | S3 |
-| pclk | 20 ns | met in every mode and corner (inside S3's slack) | S3 |
-| flow against sign-off | within 25 ps | slow setup -0.405 ns in the flow (F3) against -0.40484 ns; fast hold +0.063 against +0.048 ns | F3, S3 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.533 / 0.672 ns slow (fails), 1.680 / 0.493 ns typical, 1.191 / 0.386 ns fast, over all 10,389 sinks with SRAM clock pins (scripts/check_clock.tcl); the sign-off's skew items pass, its clock_skew figure is 0.640 ns | F3, S3 |
-| port registers' insertion, for the neighbours | none set | 2.212 ns slow, 1.423 ns typical, 0.983 ns fast (mean over 115); port skew 0.351 ns slow | F3, S3 |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | S3 |
-| clock-pin slew, typical | at most 150 ps | 196 ps, 1 of 10,810 pins over | S3 |
-| slew, capacitance, fanout | Liberty and SDC limits | 27 slow-corner slew misses (3.18 ns worst), one net at 312.8 fF against 300, one SRAM address pin at 0.520 ns against 0.476 at typical; fanout and every SRAM output pass | S3 |
-| utilization, base | 52% +/- 1 on the final database | 51.4% (1,585,971 um2 of cells in 3,086,538 um2 of rows); 48.0% at placement | F3, P12 |
-| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | S3 |
-| static IR drop | at most 3% per rail | VDD 0.286% (3.4 mV), VSS 0.639% (7.7 mV), fed at the Integration notes' feed points | S3 |
-| power, workload | none set | 103.4 mW at 135 MHz (clock 33.6 mW, SRAMs 8.6 mW) | S3 |
-| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | S3 bench, workload run |
-| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | S3 bench, workload run |
-| planned size | 89,000 cells (first synthesis plus the final revision's 2,500) | 86,214 cells, 83,714 logic | S3 |
-| cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | S3 |
-| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S3 |
-| coverage | 90% lines and branches | 99.85% lines, 99.22% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | S3 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | S3 |
-| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S3 |
-| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | S3 |
-| merge cells beside their banks | own floorplan check | 1,901 merge cells outside their channel and west mouth (fails) | F3 |
+| sign-off, base | SIGNOFF PASS | SIGNOFF PASS rgs-base, 29 checks pass | S5 |
+| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS +0.047 ns, no endpoint missing (u_merge[3].forward to merged_word[47]) | S5 |
+| clk_core setup, func, typical and fast | 7.407 ns | +1.927 ns typical, +2.597 ns fast | S5 |
+| hold, every mode and corner | met | +0.063 ns worst (fast), +0.114 ns typical, +0.203 ns slow | S5 |
+| shift and capture, 40 ns | met | setup +2.079 ns slow, hold +0.063 ns fast | S5 |
+| pclk | 20 ns | met in every mode and corner (inside S5's slack) | S5 |
+| flow against sign-off | within 25 ps | slow setup +0.047 ns in the flow (F5) against +0.04673 ns; fast hold +0.063 against +0.063258 ns | F5, S5 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.494 / 0.682 ns slow (skew fails), 1.661 / 0.503 ns typical, 1.178 / 0.394 ns fast, over all 10,389 sinks with SRAM clock pins (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 0.649 ns | F5, S5 |
+| port registers' insertion, for the neighbours | none set | 2.152 ns slow, 1.387 ns typical, 0.956 ns fast (mean over 115); port skew 0.361 ns slow | F5, S5 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | S5 |
+| clock-pin slew, typical | at most 150 ps | 116 ps, no pin over | S5 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items; every SRAM output within 64 fF | S5 |
+| utilization, base | 52% +/- 1 on the final database | 51.4% (1,586,484 um2 of cells in 3,086,538 um2 of rows); 48.0% at placement | F5, P12 |
+| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | S5 |
+| static IR drop | at most 3% per rail | VDD 0.286% (3.4 mV), VSS 0.639% (7.7 mV), fed at the Integration notes' feed points | S5 |
+| power, workload | none set | 103.4 mW at 135 MHz (clock 33.6 mW, SRAMs 8.6 mW) | S5 |
+| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | S5 bench, workload run |
+| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | S5 bench, workload run |
+| planned size | 89,000 cells (first synthesis plus the final revision's 2,500) | 86,214 cells, 83,714 logic | S5 |
+| cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | S5 |
+| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | S5 |
+| coverage | 90% lines and branches | 99.85% lines, 99.22% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | S5 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | S5 |
+| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | S5 |
+| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | S5 |
+| scan shift | every chain shifts | 8 chains, 10,810 flops, 1,739 cycles (`make scan-shift`) | S5 own checks |
+| four-state reset, TopMetal2 spacing | own checks | reset check passes; TM2.bR passes, the block draws no TopMetal2 | S5 own checks |
+| merge cells beside their banks | own floorplan check | 1,900 merge cells outside their channel and west mouth (fails) | F5, S5 own checks |
 
 Final revision, as far as it has run (flow of 2b822b9, runs/08_final_revision.rst):
 
