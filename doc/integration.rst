@@ -45,13 +45,15 @@ at x = 40.56 um and the first VDD strap at x = 90.96 um, and there are 25 of
 each. They run the full core height.
 
 The top level feeds the block from horizontal TopMetal2 straps that cross
-ours, with a TopVia2 array at every crossing of equal nets. We assumed straps
-every 200 um for each net, VDD from y = 100 um and VSS from y = 200 um, which
+ours, with a TopVia2 array at every crossing of equal nets. The feed points
+assume straps every 200 um for each net, VDD from y = 100 um and VSS from y = 200 um, which
 gives eight crossings on each strap and 200 feed points for each net. The
 [power] table of ``signoff/rgs.toml`` holds these points, written by
-``scripts/ir_sources.py``. The static drop of run S2 was computed in the old
-2,460 x 1,640 um outline, with 24 straps and 192 points for each net. A top
-level with a wider strap pitch must run the drop again with its own points.
+``scripts/ir_sources.py``. On the signed-off base (run S5) the static drop
+at these points is 0.286% of VDD (3.4 mV) and 0.639% of VSS (7.7 mV), about
+a tenth and a fifth of the 3% limit of each rail, which leaves the rest for
+the top level's own grid. A top level with a wider strap pitch must run the
+drop again with its own points.
 
 The top level's TopMetal2 straps must keep the kit's spacing to each other
 (TM2.bR). ``scripts/check_tm2_spacing.py`` checks it on any GDS and reports
@@ -68,41 +70,48 @@ registers, which are the flops that take hist_valid, hist_last and hist_data
 or drive hist_ready, ret_valid, ret_last and ret_data. The limits are 3.0 ns
 of insertion and 0.6 ns of skew at every corner (Floorplan, Clocking).
 
-The present outline has not been routed yet. The only measured figures come
-from the routed base of run S2, in the old 2,460 x 1,640 um outline:
+The figures below are from the signed-off base, final database F5 and its
+sign-off S5 (runs/07_closure_outline.rst), over all 10,389 clk_core sinks,
+SRAM clock pins included, with ``scripts/check_clock.tcl`` in a session with
+one corner loaded, on the flow's extraction under the functional
+constraints. The port registers are the 115 flops named above.
 
-.. list-table:: clk_core insertion of run S2, old outline (ns)
+.. list-table:: clk_core insertion of the base, run F5 (ns)
    :header-rows: 1
 
    * - corner
-     - timing model, clock tree path
+     - port registers, mean (range)
      - latest sink
      - skew over all sinks
+     - timing model, clk_core insertion
    * - slow
-     - 1.562 to 2.170
-     - 2.597
-     - 0.585
+     - 2.152 (2.045 to 2.216)
+     - 2.494
+     - 0.682
+     - 2.208
    * - typical
-     - 1.044 to 1.465
-     - not run
-     - not run
+     - 1.387 (1.305 to 1.420)
+     - 1.661
+     - 0.503
+     - 1.489
    * - fast
-     - 0.724 to 1.051
-     - 1.291
-     - 0.378
+     - 0.956 (0.891 to 0.992)
+     - 1.178
+     - 0.394
+     - 1.073
 
-The first column is the minimum and maximum clock tree path that
-``make views`` wrote into the Liberty models of S2's database. The other two
-are from ``scripts/check_clock.tcl`` over all 10,389 clk_core sinks, SRAM
-clock pins included, on the flow's own extraction and under the functional
-constraints, whose 5% derates the models do not carry. The two columns
-therefore measure different things and should not be compared directly.
-
-These figures will be replaced by those of the present outline once it is
-routed. ``scripts/check_clock.tcl`` now also prints the insertion at the port
-registers for each corner, as an INFO line named ``ports slow``,
-``ports typ`` or ``ports fast`` with the mean and the range over those
-registers. The neighbours should balance to that mean.
+The neighbours should balance their port flops to the mean at the port
+registers. The last column is the insertion that ``make views`` wrote into
+the Liberty model of each corner from the same database; the models carry
+no derate, while the first three columns are taken under the functional
+constraints' 5% derates, so the two should not be compared directly. The
+slow corner's spread over all sinks, 0.682 ns, is over the 0.6 ns of the
+clock targets and stands as an open item of the base (the sign-off's own
+clock items pass, with a clock_skew figure of 0.649 ns and a port skew of
+0.361 ns at the slow corner). The earliest sinks are gain delay-line and
+settings registers near the trunk, the latest the merges' registers east of
+the bank column. The final revision's figures follow once its database is
+finished.
 
 Reset and start-up
 ------------------
@@ -199,10 +208,15 @@ block's registers, which they compute with procedures of the sign-off tool
 installed, and the top level should keep its own constraints for the block's
 ports.
 
-Views exist so far only for the base of run S2 in the old outline, where every
-step passed. The slow model there gives ret_valid 2.471 ns after clk_core at
-its smallest load. The views must be written again from the routed database
-of the present outline.
+The base's views were written from F5 by ``make views`` and every step
+passed (``VIEWS PASS``): the abstract reads back into OpenROAD as a
+2,548.8 x 1,699.2 um block with 230 pins and nothing on TopMetal2, the
+netlist reads into Yosys with no warning, and the LEF's size and pins match
+the routed database (``scripts/check_lef.py``, which rejects a moved
+ret_valid and a TopMetal2 obstruction). The models give ret_valid
+2.580 ns (slow), 1.673 ns (typical) and 1.161 ns (fast) after clk_core at
+the smallest load. The final revision's views follow once its database is
+finished.
 
 Scan and test modes
 -------------------
@@ -259,8 +273,9 @@ way. In functional mode the scan ports carry no data and get 3.0 ns.
 writes the netlist, traces every chain from scan_in to scan_out, and shifts a
 pattern through all eight chains at 25 MHz in a gate-level simulation with
 the kit's cell models. The check passes when each chain delivers the pattern
-after exactly its traced length. On the base of run S2 it passed with all
-eight chains, 10,810 flops and 1,739 cycles. ``make scan-shift-bad`` cuts
+after exactly its traced length. On the signed-off base (F5, run S5's own
+checks) it passed with all eight chains (1,482 or 1,483 flops on chains 0
+to 6, 433 on chain 7), 10,810 flops and 1,739 cycles. ``make scan-shift-bad`` cuts
 chain 3 open and must fail.
 
 Revisions
