@@ -108,4 +108,50 @@ extraction::
 
 As on the base, where round 1 went from -1.163 to -1.342 ns, the first
 round's resized nets were routed again and the worst path lost; TNS fell by
-a third. Rounds 2 to 4 were running when the session's runs stopped.
+a third.
+
+Rounds 2 to 4 (this session, 7 threads, resumed from round 2 with the
+flow of 7cb3c13), each read on the next round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - slow setup WNS / TNS (ns)
+     - fast hold (ns)
+     - nets routed again
+     - worst endpoint
+   * - round 1
+     - -2.087 / -109.120
+     - +0.062
+     - 1,298
+     - ``u_merge[0].bank_address[14]``
+   * - round 2
+     - -0.731 / -36.957
+     - +0.043
+     - 439
+     - ``u_peak.field_sum[69]``
+   * - round 3
+     - -0.895 / -14.767
+     - +0.060
+     - 264
+     - ``u_merge[0].bank_address[15]``
+
+Round 1's worst path starts at ``u_peak.read_buffer`` in the east strip and
+ends at ``u_merge[0]``'s bank address west of the bank column: after the
+round it runs through sg13g2_buf_1 stages driving 0.30, 0.48 and 0.33 pF
+(3.0 ns of slew). Round 2 resized them, and its worst path became the base's
+S3 path, ``u_merge[1].peak_buffer[2]`` to ``u_peak.field_sum[69]``, where
+``u_peak.cell_15003`` (sg13g2_o21ai_1) drives 0.198 pF with 2.9 ns of
+slew. After round 3 the worst is ``u_peak.read_word[7]`` to
+``u_merge[0].bank_address[15]``: four buffers in a row drive 0.22 to
+0.47 pF each across the die, the last (fanout44332, sg13g2_buf_1) with
+2.99 ns of slew. In every round repair_design found 88 to 107 slew and 50
+to 52 capacitance violations but inserted only 3 to 12 buffers, and the log
+repeats RSZ-0075 (makeBufferedNet failed) on the merges' drivers: on
+extracted parasitics the resizer can size cells but not rebuffer a routed
+net. The paths that miss are the long nets between the peak engine and the
+merges, which the first round's changes left with weak stages; the
+weighting's own arithmetic (``u_merge[0].difference[49]``, -0.59 ns after
+round 3) comes next. Round 4 puts an sg13g2_buf_8 after each driver still
+over its slew or capacitance limit.
