@@ -7,6 +7,8 @@ SHELL := /bin/bash
 BUILD ?= build/rgs
 DESIGN ?= designs/rgs.json
 THREADS ?= 8
+# ECO rounds on the routed database: four for the base, five for the final revision
+ECO_ROUNDS ?= 4
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
@@ -31,7 +33,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco4.odb
+eco: $(BUILD)/eco$(ECO_ROUNDS).odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -110,11 +112,12 @@ $(eval $(call eco_round,1,route))
 $(eval $(call eco_round,2,eco1))
 $(eval $(call eco_round,3,eco2))
 $(eval $(call eco_round,4,eco3))
+$(eval $(call eco_round,5,eco4))
 
-$(BUILD)/finish.inputs: $(BUILD)/eco4.odb FORCE
-	$(call inputs,$(BUILD)/eco4.odb $(SDC) flow/config.tcl flow/finish.tcl)
+$(BUILD)/finish.inputs: $(BUILD)/eco$(ECO_ROUNDS).odb FORCE
+	$(call inputs,$(BUILD)/eco$(ECO_ROUNDS).odb $(SDC) flow/config.tcl flow/finish.tcl)
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
+	RGS_FINISH_INPUT=eco$(ECO_ROUNDS) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
 	@cat $(BUILD)/reports/finish_summary.txt
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
@@ -182,7 +185,7 @@ final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) gds
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=5 gds
 
 # Landing checks
 ci:

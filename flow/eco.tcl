@@ -6,13 +6,16 @@ read_corners
 # drivers still over a slew or capacitance limit and the registers that hang
 # far from their driver on a tree net. The third round was added
 # when the second left 27 slew misses and one capacitance miss at the slow
-# corner (F3), the fourth when the third left the same ones (F4).
+# corner (F3), the fourth when the third left the same ones (F4). The final
+# revision takes a fifth, which also buffers the slow drivers on its failing
+# paths; the base stops after the fourth.
 set round_name eco$::env(RGS_ECO_ROUND)
 switch $::env(RGS_ECO_ROUND) {
   1 { set eco_input route }
   2 { set eco_input eco1 }
   3 { set eco_input eco2 }
   4 { set eco_input eco3 }
+  5 { set eco_input eco4 }
   default { error "eco: no round $::env(RGS_ECO_ROUND)" }
 }
 read_db $build/$eco_input.odb
@@ -127,6 +130,36 @@ if {$::env(RGS_ECO_ROUND) < 4} {
     set driver [clock_net_driver $db_net]
     if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
     dict set drivers [$db_net getName] $driver
+  }
+  # Slow drivers on failing paths
+  # Round 4 left the final revision at -0.491 ns on paths between the merges
+  # and the peak engine, where single gates (sg13g2_o21ai_1) drive 0.15 pF
+  # across the bank column with over 2 ns of slew, inside the 2.5 ns limit,
+  # and the resizer can't rebuffer them on extracted parasitics (RSZ-0075).
+  # The driver of each output pin on a path with negative slack at the slow
+  # corner whose slew exceeds 1.0 ns gets the same sg13g2_buf_8.
+  if {$::env(RGS_ECO_ROUND) >= 5} {
+    tee -variable failing -quiet {report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -slack_max 0 -fields {fanout cap slew} -digits 3}
+    set slow_drivers 0
+    foreach line [split $failing "\n"] {
+      if {![regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[v^]\s+(\S+)\s+\(} $line -> slew pin_name]} continue
+      if {$slew <= 1.0} continue
+      set slash [string last / $pin_name]
+      set cell_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+      set pin [get_pins -quiet $cell_name/[string range $pin_name [expr {$slash + 1}] end]]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] eq "CLOCK"} continue
+      if {[dict exists $drivers [$db_net getName]]} continue
+      set driver [clock_net_driver $db_net]
+      if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+      dict set drivers [$db_net getName] $driver
+      puts "eco: $pin_name drives [$db_net getName] with $slew ns on a failing path"
+      incr slow_drivers
+    }
+    puts "eco: $slow_drivers slow drivers on failing paths"
   }
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
   set index 0

@@ -153,5 +153,40 @@ extracted parasitics the resizer can size cells but not rebuffer a routed
 net. The paths that miss are the long nets between the peak engine and the
 merges, which the first round's changes left with weak stages; the
 weighting's own arithmetic (``u_merge[0].difference[49]``, -0.59 ns after
-round 3) comes next. Round 4 puts an sg13g2_buf_8 after each driver still
-over its slew or capacitance limit.
+round 3) comes next. Round 4 put an sg13g2_buf_8 after 27 drivers over
+their slew or capacitance limit and a buffer at 8 far clock sinks, and
+routed 288 nets again with no marker after two antenna rounds. The finish
+stage's extraction of its result (FF4) read::
+
+    slow  setup WNS  -0.491 ns  TNS    -3.543 ns
+    slow  hold  WNS   0.133 ns  TNS     0.000 ns
+    fast  setup WNS   2.426 ns  TNS     0.000 ns
+    fast  hold  WNS   0.056 ns  TNS     0.000 ns
+    standard cell area 1700699 um2, row area 3086538 um2, utilization 55.1%
+
+with five nets still over the slow corner's 2.507 ns slew (2.856 ns worst,
+``u_merge[0].cell_1949/Y``). Its worst path is the base's S3 path in the
+third merge: ``u_merge[2].peak_buffer[2]`` to ``u_peak.field_sum[69]``,
+where ``u_merge[2].cell_928`` (sg13g2_o21ai_1) drives 0.146 pF with 2.18 ns
+of slew and ``u_peak.cell_15003`` (sg13g2_o21ai_1) 0.154 pF with 2.29 ns,
+both inside the slew limit, so round 4 left them.
+
+Sign-off of FF4 (SF1)
+---------------------
+
+SF1 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff`` on
+commit 877e8dd with FF4 in the build folder. It was stopped once the fifth
+round below had given a better database; the checks that had ended by then::
+
+    FAIL  electrical   25 of 28 items passed, 598 s
+            fail slew/func/slow_1p08V_125C: 10 pins over; worst u_merge[0].cell_1950/B1 2.856 ns (at most 2.507)
+    FAIL  slack        56 of 57 items passed, 613 s
+            fail setup/func/slow_1p08V_125C: -0.49101 ns (at least 0), u_merge[2].peak_buffer[2]$_DFF_PN0_/Q to u_peak.field_sum[69]$_DFF_PN0_/D; 24 of 23991 endpoints miss, by 3.543 ns in all
+    PASS  frozen       5 of 5 items passed, 698 s
+    PASS  ir           2 of 2 items passed, 1799 s
+    PASS  lvs          12 of 12 items passed, 1860 s
+    PASS  mutants      2 of 2 items passed, 1912 s
+
+The frozen check holds the final revision to the base's outline, pins, pin
+order and TopMetal1 and TopVia1 shapes, and passes. The flow's slow slack
+(-0.491 ns) equals the sign-off's (-0.49101 ns) to the picosecond.
