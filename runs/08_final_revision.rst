@@ -190,3 +190,48 @@ round below had given a better database; the checks that had ended by then::
 The frozen check holds the final revision to the base's outline, pins, pin
 order and TopMetal1 and TopVia1 shapes, and passes. The flow's slow slack
 (-0.491 ns) equals the sign-off's (-0.49101 ns) to the picosecond.
+
+Fifth ECO round (FF5)
+---------------------
+
+FF4's misses are the round-4 kind, weak gates driving long nets between
+the merges and the peak engine, but inside the slew limit that round 4 acts
+on. The fifth round (flow/eco.tcl, round 5, run for the final revision
+only: ``ECO_ROUNDS=5``) adds to round 4's selection the driver of every
+output pin on a failing slow-corner path (the worst path of up to 400
+endpoints) whose slew exceeds 1.0 ns, and gives each the same sg13g2_buf_8.
+It was judged as a scratch copy of the round on FF4 (6 threads), whose code
+is the committed round 5 but for the header comment; its database is the
+build's ``eco5.odb``, which make then took up as the round's result, and the
+finish and GDS stages ran from it with the committed flow (4a42b40). The
+committed round 5 was therefore not run by make itself this session::
+
+    eco: u_merge[2].cell_928/Y drives peak_read_data\[185\] with 2.176 ns on a failing path
+    eco: u_peak.cell_15003/Y drives _57923_ with 2.294 ns on a failing path
+    eco: 6 slow drivers on failing paths
+    eco: 11 drivers buffered for slew and capacitance
+    nets routed again 237
+    router violations 0
+    antenna rounds 1, nets still over the ratio 0
+
+The finish stage's extraction (``reports/finish_summary.txt``)::
+
+    slow  setup WNS  -0.220 ns  TNS    -0.387 ns
+    slow  hold  WNS   0.134 ns  TNS     0.000 ns
+    fast  setup WNS   2.446 ns  TNS     0.000 ns
+    fast  hold  WNS   0.055 ns  TNS     0.000 ns
+    standard cell area 1701105 um2, row area 3086538 um2, utilization 55.1%
+
+The worst path is now ``u_merge[1].peak_buffer[2]`` to
+``u_peak.field_sum[11]``: the merge's buffer select through a mux and the
+peak engine's field adder, 6.6 ns of well-buffered logic launched 0.24 ns
+after its capture clock, the path that the base's third round closed by
+repair_timing. One net stays over the slow slew limit,
+``u_merge[0].cell_1885/Y`` at 2.60 ns, a net that the round's re-route
+lengthened. A sixth round was not run: with its sign-off it would not have
+ended inside this session.
+
+The final revision's utilization is 55.1% of the rows (1,701,105 um2 of
+cells), against the specification's "about 56%" for the final revision and
+the base's 51.4%: the weighting adds 1,063 cells to each merge and 381 to
+the gain unit (about 114,600 um2 more cells) in the same rows.

@@ -382,6 +382,36 @@ changed, as their record says.
      - 0
      - \-
      - 54.9% (global route)
+   * - FF4
+     - RF1 after rounds 1 to 4 of the ECO (flow of 7cb3c13, 7 threads)
+     - final database, final revision
+     - -0.491
+     - -3.543
+     - +0.056
+     - 0
+     - 0 router markers
+     - 1,700,699
+     - 55.1%
+   * - SF1
+     - sign-off on FF4, commit 877e8dd, stopped after 19 checks
+     - sign-off, final revision
+     - -0.491
+     - -3.543
+     - \-
+     - 0
+     - \-
+     - 1,700,699
+     - 55.1%
+   * - FF5
+     - FF4 after the fifth ECO round (4a42b40)
+     - final database, final revision
+     - -0.220
+     - -0.387
+     - +0.055
+     - 0
+     - 0 router markers
+     - 1,701,105
+     - 55.1%
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -405,5 +435,5 @@ Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
-placement experiments X, Y, Z and V are listed there. Row RF1, the final
-revision, is in ``08_final_revision.rst``.
+placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1 and FF5, the final
+revision, are in ``08_final_revision.rst``.
