@@ -180,12 +180,17 @@ formal-bad:
 # Final revision: the base's sources with eco/final.patch applied in a copy,
 # laid out by the same stages in the base's outline, pins, macros and grid
 FINAL_BUILD ?= build/final
-.PHONY: final-source final
+.PHONY: final-source final final-views
 final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
 	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=5 gds
+
+# The final revision's views; a bare `make views BUILD=build/final` would
+# take the base's design and rebuild the folder from it
+final-views: final-source
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=5 views
 
 # Landing checks
 ci:

@@ -161,8 +161,9 @@ requests meet).
 Views
 -----
 
-``make views`` runs ``scripts/views.sh`` on the final database of a build and
-writes the hand-off views into its views folder. Every view is read back by
+``make views`` (the base) and ``make final-views`` (the final revision) run
+``scripts/views.sh`` on the final database of a build and write the hand-off
+views into its views folder. Every view is read back by
 the tool that will use it, and the script ends with ``VIEWS PASS`` only when
 every step has passed. Corners are the kit's slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V) libraries.

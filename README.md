@@ -119,7 +119,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
 | `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank, a merge cell north of its banks and a utilization outside 52% +/- 1) |
 | `make formal`, `make formal-bad` | proof that the merge's forwarding window is never written, and the same proof failing on a window moved a cycle later |
-| `make views` | hand-off views of the routed block, each read back by its consumer (scripts/views.sh) |
+| `make views`, `make final-views` | hand-off views of the routed base and of the final revision, each read back by its consumer (scripts/views.sh) |
 | `make reset-check` | four-state Icarus run: no control output unknown after reset (`reset-check-bad` shows it failing without reset) |
 | `make scan-shift` | gate-level shift through every scan chain of the final netlist (`scan-shift-bad` cuts a chain) |
 | `make tm2-check` | TopMetal2 spacing (TM2.bR) on the GDS, with the shapes found (`tm2-check-bad` on a layout just past the rule) |
