@@ -27,8 +27,8 @@ as a whole therefore fails, and the base is not fully signed off against the
 project's own targets. The RTL is frozen (Specification, RTL freeze).
 
 Release 1.0 has not been made: the final revision (eco/) is routed in the
-same outline, pins, macros and power grid and is in its last ECO round
-(runs/08_final_revision.rst); it has no sign-off run yet.
+same outline, pins, macros and power grid, and its sign-off SF2 misses
+slack, electrical, clocks and gatesim (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,17 +61,28 @@ same outline, pins, macros and power grid and is in its last ECO round
 | four-state reset, TopMetal2 spacing | own checks | reset check passes; TM2.bR passes, the block draws no TopMetal2 | S5 own checks |
 | merge cells beside their banks | own floorplan check | 1,900 merge cells outside their channel and west mouth (fails) | F5, S5 own checks |
 
-Final revision, as far as it has run (flow of 2b822b9, runs/08_final_revision.rst):
+Final revision (eco/, runs/08_final_revision.rst): database FF5, the
+base's flow with a fifth ECO round (commit 4a42b40; round 5's database came
+from a scratch run of the committed round's code, as the record says), and
+its sign-off SF2, `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make
+signoff` on commit 4a42b40. SF2 is not signed off: slack, electrical,
+clocks and gatesim miss, each listed in `signoff/pending` under rgs_final.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline, pins, macros, power grid | the base's | the base's floorplan, pin, macro and grid scripts; the sign-off's frozen check has not run yet | RF1 |
-| planned size | 89,000 cells | 91,026 cells in synthesis (the base 86,226) | RF1 synthesis |
-| utilization | about 56% | 51.0% at placement, 54.4% after the tree, 54.9% at global route | RF1 |
-| clk_core setup, func, slow | 7.407 ns | +0.041 ns at placement, -0.542 ns at global route, -1.702 ns (TNS -156.7 ns) routed and extracted, before the ECO rounds | RF1 |
-| hold, fast | met | +0.016 ns routed and extracted, before the ECO rounds | RF1 |
-| routing | clean | 0 router markers, 0 antenna nets after three antenna rounds | RF1 |
-| every other target | as for the base | not run | |
+| outline, pins, pin order, power grid | the base's | frozen check passes (5 of 5 items) against the base's final database | SF2 |
+| planned size | 89,000 cells | 91,026 cells in synthesis (reports/synth_units.txt; the base 86,226 there) | FF5 synthesis |
+| utilization | about 56% | 55.1% (1,701,105 um2 of cells in the base's 3,086,538 um2 of rows) | FF5 |
+| clk_core setup, func, slow | 7.407 ns | WNS -0.220 ns, TNS -0.387 ns, 5 of 23,991 endpoints (u_merge[1].peak_buffer[2] to u_peak.field_sum[11]); flow -0.220 ns | SF2, FF5 |
+| hold, fast | met | +0.055 ns in the flow | FF5 |
+| slew, slow corner | 2.507 ns | one net at 2.60 ns (u_merge[0].cell_1885/Y) | SF2 |
+| clock-pin slew, typical | at most 150 ps | 165.4 ps, 1 of 11,487 pins over | SF2 |
+| gate-level simulation | every run passes | 23 of 24: the layout netlist fails test framing from seed 1 (cause not found) | SF2 |
+| testbench on the RTL | every run passes | bench 16 of 16 items pass | SF2 |
+| views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF5 |
+
+Release 1.0 is not signed off: the final revision misses the items above,
+so `signoff run --release` was not run on either revision.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
