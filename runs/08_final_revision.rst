@@ -235,3 +235,47 @@ The final revision's utilization is 55.1% of the rows (1,701,105 um2 of
 cells), against the specification's "about 56%" for the final revision and
 the base's 51.4%: the weighting adds 1,063 cells to each merge and 381 to
 the gain unit (about 114,600 um2 more cells) in the same rows.
+
+Sign-off of FF5 (SF2)
+---------------------
+
+SF2 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff`` on
+commit 4a42b40 with FF5 in the build folder, and the pending rows of the
+final revision's slack and slew in place. The checks that had ended when
+this record was written::
+
+    OPEN  electrical   25 of 28 items passed, 578 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_merge[0].cell_1886/B1 2.598 ns (at most 2.507)
+    OPEN  slack        56 of 57 items passed, 592 s
+            fail setup/func/slow_1p08V_125C: -0.22015 ns (at least 0), u_merge[1].peak_buffer[2]$_DFF_PN0_/Q to u_peak.field_sum[11]$_DFF_PN0_/D; 5 of 23991 endpoints miss, by 0.3874 ns in all
+    PASS  frozen       5 of 5 items passed, 599 s
+    FAIL  clocks       21 of 24 items passed, 1076 s
+            fail slew/func/typ_1p20V_25C: 165.41 ps (at most 150), u_staging.sram_read[1]$_DFF_PN0_/CLK; 1 of 11487 pins over
+    FAIL  gatesim      23 of 24 items passed, 1556 s
+            fail final/test=framing: fails from seed1: BENCH FAIL: 10 errors in test framing
+    PASS  lvs          12 of 12 items passed, 1729 s
+
+and lock, design, size, placement, structure, antenna, bench, equiv, grid,
+coverage, parasitics, corners, crossings, macros, constrained, exceptions,
+sdc, power and routing passed. The flow's slack (-0.220 ns) equals the
+sign-off's (-0.22015 ns).
+
+The gate-level miss is in the layout netlist only: the synthesized netlist
+passes the same test and seed, and the layout netlist passes it with its
+registers set to ones and with seeds 2 and 3. Its first error comes in the
+second scenario of the test (reset_a, tile 0), and every error is an
+amplitude 8 to 104 counts above the model's, the kind of error a wrong
+overlap weight gives. Four of the eight registers that round 4 took off
+their leaf onto a far-sink buffer are weighting registers
+(``u_merge[3].accumulator[4]`` and ``[9]``, ``u_merge[2].accumulator[61]``,
+``u_merge[0].weight_bits[1]``), each a stage of a shift register or serial
+adder whose neighbours stay on the leaf. Since the miss depends on the start
+values (ones, seeds 2 and 3 pass), a register or SRAM word whose start value
+reaches the weighting is the other lead. Neither is a finding: the
+simulation was not repeated without those buffers or with other start
+values, and the cause stays open (signoff/pending).
+
+A sixth round was tried on FF5 as an experiment (scratch copy of round 5
+with round 6 reading eco5, 6 threads): it found 2 slow drivers on failing
+paths and 3 nets to buffer, and routed 58 nets again; its result had not
+been extracted when this record was written.

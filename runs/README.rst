@@ -412,6 +412,16 @@ changed, as their record says.
      - 0 router markers
      - 1,701,105
      - 55.1%
+   * - SF2
+     - sign-off on FF5, commit 4a42b40
+     - sign-off, final revision: slack, electrical, clocks and gatesim miss
+     - -0.220
+     - -0.387
+     - \-
+     - 0
+     - \-
+     - 1,701,105
+     - 55.1%
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -435,5 +445,5 @@ Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
-placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1 and FF5, the final
+placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5 and SF2, the final
 revision, are in ``08_final_revision.rst``.
