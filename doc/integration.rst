@@ -110,8 +110,10 @@ clock targets and stands as an open item of the base (the sign-off's own
 clock items pass, with a clock_skew figure of 0.649 ns and a port skew of
 0.361 ns at the slow corner). The earliest sinks are gain delay-line and
 settings registers near the trunk, the latest the merges' registers east of
-the bank column. The final revision's figures follow once its database is
-finished.
+the bank column. The final revision's timing models give a clk_core insertion of 2.742 ns
+slow, 1.868 ns typical and 1.360 ns fast (Views below), about 0.3 ns more
+than the base's; a top level that takes the final revision must balance
+to its figures.
 
 Reset and start-up
 ------------------
@@ -216,8 +218,16 @@ netlist reads into Yosys with no warning, and the LEF's size and pins match
 the routed database (``scripts/check_lef.py``, which rejects a moved
 ret_valid and a TopMetal2 obstruction). The models give ret_valid
 2.580 ns (slow), 1.673 ns (typical) and 1.161 ns (fast) after clk_core at
-the smallest load. The final revision's views follow once its database is
-finished.
+the smallest load.
+
+The final revision's views were written from its database FF5 by
+``make final-views`` and every step passed: the same 2,548.8 x 1,699.2 um
+abstract with 230 pins and nothing on TopMetal2, a netlist of 262,835 cells
+read by Yosys with no warning, and models that give ret_valid 2.687 ns
+(slow), 1.727 ns (typical) and 1.188 ns (fast) after clk_core, with a
+clk_core insertion of 2.742, 1.868 and 1.360 ns. The final revision is not
+signed off (run SF2 in runs/08_final_revision.rst), so its views are for
+trial integration only.
 
 Scan and test modes
 -------------------
@@ -309,7 +319,7 @@ base does.
      - 1,059
    * - latency of the workload run (cycles)
      - 1,024
-     - about 1,037 expected
+     - 1,037 (run SF2, FIGURE latency_cycles; 128 cycles a pixel)
    * - outline, pins, macros, power grid
      - as above
      - the same
@@ -322,6 +332,8 @@ revisions.
 
 The final revision is built from the base's sources with ``eco/final.patch``
 applied to a copy, and its sign-off holds it to the base's outline, pins and
-pin order. Its layout is routed in the base's floorplan and is in its timing
-ECO (run RF1); its views and clock figures will follow once it has passed
-through the ECO and the sign-off.
+pin order, which passes (run SF2). Its layout is routed in the base's
+floorplan with five ECO rounds and is not signed off: at the slow corner it
+misses setup by 0.220 ns on five endpoints, one net is over the slew limit,
+one clock pin is over 150 ps at typical, and its layout netlist fails one
+gate-level run (runs/08_final_revision.rst).

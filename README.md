@@ -79,6 +79,7 @@ clocks and gatesim miss, each listed in `signoff/pending` under rgs_final.
 | clock-pin slew, typical | at most 150 ps | 165.4 ps, 1 of 11,487 pins over | SF2 |
 | gate-level simulation | every run passes | 23 of 24: the layout netlist fails test framing from seed 1 (cause not found) | SF2 |
 | testbench on the RTL | every run passes | bench 16 of 16 items pass | SF2 |
+| throughput and latency | 128 cycles a pixel, at most 1,100 cycles | 128 cycles, latency 1,037 cycles (FIGURE lines of the workload run) | SF2 bench |
 | views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF5 |
 
 Release 1.0 is not signed off: the final revision misses the items above,
