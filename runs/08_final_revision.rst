@@ -277,5 +277,17 @@ values, and the cause stays open (signoff/pending).
 
 A sixth round was tried on FF5 as an experiment (scratch copy of round 5
 with round 6 reading eco5, 6 threads): it found 2 slow drivers on failing
-paths and 3 nets to buffer, and routed 58 nets again; its result had not
-been extracted when this record was written.
+paths and 3 nets to buffer, and routed 58 nets again with no marker. On
+its own extraction it read::
+
+    slow  setup WNS  -0.276 ns  TNS    -0.612 ns
+    fast  hold  WNS   0.056 ns  TNS     0.000 ns
+
+with no slew or capacitance violator left at the slow corner. Buffering
+more drivers therefore no longer closes setup: the paths left are the
+merge's select through the peak engine's field adder, about 6.6 ns of
+logic with sized stages, and each re-route moves their wires. They need
+repair_timing's sizing on the routed database at its cause (as the base's
+third round did for the same path) or a register between the merge's
+select and the adder; neither was run. The sixth round was not taken into
+the flow.

@@ -422,6 +422,16 @@ changed, as their record says.
      - \-
      - 1,701,105
      - 55.1%
+   * - X6
+     - experiment: a sixth ECO round (round 5's code) on FF5
+     - detailed route (extracted), final revision
+     - -0.276
+     - -0.612
+     - +0.056
+     - 0
+     - 0 router markers
+     - \-
+     - 55.1%
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -445,5 +455,5 @@ Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
-placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5 and SF2, the final
+placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5, SF2 and X6, the final
 revision, are in ``08_final_revision.rst``.
