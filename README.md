@@ -66,7 +66,9 @@ base's flow with a fifth ECO round (commit 4a42b40; round 5's database came
 from a scratch run of the committed round's code, as the record says), and
 its sign-off SF2, `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make
 signoff` on commit 4a42b40. SF2 is not signed off: slack, electrical,
-clocks and gatesim miss, each listed in `signoff/pending` under rgs_final.
+clocks and gatesim miss, each listed in `signoff/pending` under rgs_final,
+and its DRC check and the project's own checks of the final revision had
+not finished when the session's work stopped, so they are not run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
