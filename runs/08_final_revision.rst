@@ -260,7 +260,7 @@ coverage, parasitics, corners, crossings, macros, constrained, exceptions,
 sdc, power and routing passed, then ir, rtl and mutants. The flow's slack
 (-0.220 ns) equals the sign-off's (-0.22015 ns). The DRC check was still
 running, and the project's own checks of the final revision had not
-started, when this session's work stopped; SF2 has no verdict line and
+started, when this record was written; SF2 has no verdict line and
 wrote no figures to runs/signoff.csv, so the final revision's DRC, its own
 clock and floorplan checks and its recorded figures are not run yet.
 

@@ -16,9 +16,9 @@ The base revision has a SIGNOFF PASS: run S5, `REVISIONS=base
 SIGNOFF_ARGS=--record THREADS=8 make signoff` on commit 9cae8f1 (flow of
 7cb3c13, RTL of ee87314), signed off in every mode (func, shift, capture) at
 every corner with all 29 applicable checks passing, DRC and LVS among them.
-The run's flow step found every stage up to date in the build folder of this
-session's rebuild, which was built from the committed files from an empty
-folder with the same flow; it was not a run from a clean checkout.
+The run's flow step found every stage up to date in the build folder of the
+rebuild from an empty folder (runs/08_final_revision.rst, Rebuild from the
+committed files); it was not a run from a clean checkout.
 runs/signoff.csv holds S5's recorded figures. Two of the project's own checks
 fail on the same database and stand in `signoff/pending`: the clock skew at
 the slow corner (0.682 ns against 0.6 ns) and the floorplan check's
@@ -68,7 +68,7 @@ its sign-off SF2, `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make
 signoff` on commit 4a42b40. SF2 is not signed off: slack, electrical,
 clocks and gatesim miss, each listed in `signoff/pending` under rgs_final,
 and its DRC check and the project's own checks of the final revision had
-not finished when the session's work stopped, so they are not run yet.
+not finished when this record was written, so they are not run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
