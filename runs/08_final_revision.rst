@@ -110,7 +110,7 @@ As on the base, where round 1 went from -1.163 to -1.342 ns, the first
 round's resized nets were routed again and the worst path lost; TNS fell by
 a third.
 
-Rounds 2 to 4 (this session, 7 threads, resumed from round 2 with the
+Rounds 2 to 4 (7 threads, resumed from round 2 with the
 flow of 7cb3c13), each read on the next round's extraction:
 
 .. list-table::
@@ -204,7 +204,7 @@ It was judged as a scratch copy of the round on FF4 (6 threads), whose code
 is the committed round 5 but for the header comment; its database is the
 build's ``eco5.odb``, which make then took up as the round's result, and the
 finish and GDS stages ran from it with the committed flow (4a42b40). The
-committed round 5 was therefore not run by make itself this session::
+committed round 5 was therefore not run by make itself::
 
     eco: u_merge[2].cell_928/Y drives peak_read_data\[185\] with 2.176 ns on a failing path
     eco: u_peak.cell_15003/Y drives _57923_ with 2.294 ns on a failing path
@@ -228,8 +228,7 @@ peak engine's field adder, 6.6 ns of well-buffered logic launched 0.24 ns
 after its capture clock, the path that the base's third round closed by
 repair_timing. One net stays over the slow slew limit,
 ``u_merge[0].cell_1885/Y`` at 2.60 ns, a net that the round's re-route
-lengthened. A sixth round was not run: with its sign-off it would not have
-ended inside this session.
+lengthened. A sixth round was tried only as an experiment (X6, below).
 
 The final revision's utilization is 55.1% of the rows (1,701,105 um2 of
 cells), against the specification's "about 56%" for the final revision and
