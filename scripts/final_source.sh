@@ -4,7 +4,14 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 dest=${1:-build/final/src}
+command -v rsync > /dev/null || { echo "final_source: rsync is missing" >&2; exit 1; }
 
+# The copy is made in a staging folder and then synchronized by content, so
+# that files a running bench or sign-off reads are rewritten only when their
+# content changes. A copy rewritten in place while sign-off's gate-level
+# bench read its test cases failed one run (run record of SF2).
+final=$dest
+dest=$dest.stage
 rm -rf "$dest"
 mkdir -p "$dest/tests"
 for folder in rtl model tb doc designs constraints; do
@@ -30,11 +37,12 @@ python3 "$dest/model/rgs_model.py" $(dirname "$dest"/tests/cases/*/counts.hex)
 
 # Design file for sign-off, with the base's settings and the copy's sources. Its paths are relative to the
 # project root, from which sign-off runs.
-python3 - "$dest" <<'PYTHON'
+python3 - "$final" "$dest" <<'PYTHON'
 import json
 import sys
 
 dest = sys.argv[1].rstrip("/")
+stage = sys.argv[2].rstrip("/")
 design = json.load(open("designs/rgs.json"))
 design["files"] = ["%s/%s" % (dest, name) for name in design["files"]]
 design["spec"] = "%s/%s" % (dest, design["spec"])
@@ -43,8 +51,11 @@ bench = design["bench"]
 bench["files"] = ["%s/%s" % (dest, name) for name in bench["files"]]
 bench["data"] = ["%s/%s" % (dest, name) for name in bench["data"]]
 bench["defines"] = {"RGS_CASES": '"%s/tests/cases/"' % dest}
-with open("%s/designs/rgs_final.json" % dest, "w") as handle:
+with open("%s/designs/rgs_final.json" % stage, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PYTHON
-echo "final_source: $dest ready"
+mkdir -p "$final"
+rsync -rl --checksum --delete "$dest/" "$final/"
+rm -rf "$dest"
+echo "final_source: $final ready"
