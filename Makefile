@@ -7,7 +7,7 @@ SHELL := /bin/bash
 BUILD ?= build/rgs
 DESIGN ?= designs/rgs.json
 THREADS ?= 8
-# ECO rounds on the routed database: four for the base, five for the final revision
+# ECO rounds on the routed database: four for the base, seven for the final revision
 ECO_ROUNDS ?= 4
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -96,7 +96,8 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
 	@cat $(BUILD)/reports/route_summary.txt
 
-# Four ECO rounds, each a stage of its own on parasitics extracted from its
+# ECO rounds (four for the base, seven for the final revision), each a stage
+# of its own on parasitics extracted from its
 # input in a session of its own, so that a run cut off in a round resumes
 # there. Arguments: round, input stage.
 define eco_round
@@ -113,6 +114,8 @@ $(eval $(call eco_round,2,eco1))
 $(eval $(call eco_round,3,eco2))
 $(eval $(call eco_round,4,eco3))
 $(eval $(call eco_round,5,eco4))
+$(eval $(call eco_round,6,eco5))
+$(eval $(call eco_round,7,eco6))
 
 $(BUILD)/finish.inputs: $(BUILD)/eco$(ECO_ROUNDS).odb FORCE
 	$(call inputs,$(BUILD)/eco$(ECO_ROUNDS).odb $(SDC) flow/config.tcl flow/finish.tcl)
@@ -137,7 +140,9 @@ check: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(PASS|FAIL|INFO)|check_floorplan'
 
 # The check must reject a bank turned the wrong way, a merge cell north of
-# its banks and a final utilization outside 52% +/- 1
+# its banks and a final utilization outside 52% +/- 1 (the base's rule, which
+# the bad input is held to in both revisions; the final revision's
+# utilization is a figure against about 56%)
 check-bad: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/check_floorplan_rotated_macro.tcl > $(BUILD)/logs/check_bad.log 2>&1
 	@if RGS_CHECK_DB=$(BUILD)/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
@@ -148,7 +153,7 @@ check-bad: $(BUILD)/place.odb
 	  echo "check-bad: the stray merge cell passed the check"; exit 1; fi
 	@grep -q '^FAIL  merge_cells' $(BUILD)/logs/check_bad.log || { echo "check-bad: no merge_cells failure"; exit 1; }
 	$(OPENROAD) tests/cases/check_floorplan_utilization.tcl >> $(BUILD)/logs/check_bad.log 2>&1
-	@if RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/rows_cut.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
+	@if RGS_REVISION=base RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/rows_cut.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
 	  echo "check-bad: the cut rows passed the check"; exit 1; fi
 	@grep -q '^FAIL  utilization' $(BUILD)/logs/check_bad.log || { echo "check-bad: no utilization failure"; exit 1; }
 	@grep '^FAIL' $(BUILD)/logs/check_bad.log
@@ -185,12 +190,12 @@ final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=5 gds
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=7 gds
 
 # The final revision's views; a bare `make views BUILD=build/final` would
 # take the base's design and rebuild the folder from it
 final-views: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=5 views
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=7 views
 
 # Landing checks
 ci:

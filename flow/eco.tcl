@@ -8,7 +8,10 @@ read_corners
 # when the second left 27 slew misses and one capacitance miss at the slow
 # corner (F3), the fourth when the third left the same ones (F4). The final
 # revision takes a fifth, which also buffers the slow drivers on its failing
-# paths; the base stops after the fourth.
+# paths, a sixth, which delays the clock of the capture registers that are
+# still short and buffers the clock pins over the typical corner's slew, and
+# a seventh, which buffers the drivers near the slew limit; the base stops
+# after the fourth.
 set round_name eco$::env(RGS_ECO_ROUND)
 switch $::env(RGS_ECO_ROUND) {
   1 { set eco_input route }
@@ -16,6 +19,8 @@ switch $::env(RGS_ECO_ROUND) {
   3 { set eco_input eco2 }
   4 { set eco_input eco3 }
   5 { set eco_input eco4 }
+  6 { set eco_input eco5 }
+  7 { set eco_input eco6 }
   default { error "eco: no round $::env(RGS_ECO_ROUND)" }
 }
 read_db $build/$eco_input.odb
@@ -115,6 +120,14 @@ if {$::env(RGS_ECO_ROUND) < 4} {
   # on its rebuffering). The driver of every net with a pin over its limit
   # at the slow corner gets an sg13g2_buf_8 beside it, which takes over all
   # of the net's loads.
+  # Round 6 left u_staging.cell_724/Y at 2.51 ns against 2.507 ns (FF6),
+  # on a net that that round's re-route lengthened. Round 7 takes every net
+  # with a pin over 95% of the slow corner's limit (Liberty's
+  # default_max_transition, 2.5074 ns), so that its own re-route keeps them
+  # inside.
+  if {$::env(RGS_ECO_ROUND) >= 7} {
+    set_max_transition [expr {0.95 * 2.5074}] [current_design]
+  }
   tee -variable violators -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
   set drivers {}
   foreach line [split $violators "\n"] {
@@ -138,7 +151,7 @@ if {$::env(RGS_ECO_ROUND) < 4} {
   # and the resizer can't rebuffer them on extracted parasitics (RSZ-0075).
   # The driver of each output pin on a path with negative slack at the slow
   # corner whose slew exceeds 1.0 ns gets the same sg13g2_buf_8.
-  if {$::env(RGS_ECO_ROUND) >= 5} {
+  if {$::env(RGS_ECO_ROUND) == 5} {
     tee -variable failing -quiet {report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -slack_max 0 -fields {fanout cap slew} -digits 3}
     set slow_drivers 0
     foreach line [split $failing "\n"] {
@@ -161,6 +174,83 @@ if {$::env(RGS_ECO_ROUND) < 4} {
     }
     puts "eco: $slow_drivers slow drivers on failing paths"
   }
+  # Useful skew on the capture registers still short
+  # Round 5 left the final revision at -0.220 ns on five of the peak
+  # engine's field sums, whose data comes from the merges' buffer selects
+  # across the bank channels (FF5). Each of those registers has over 2 ns of
+  # setup slack on the paths it launches and over 0.9 ns of hold slack at
+  # the fast corner. Each register whose setup slack at the slow corner is
+  # under skew_margin gets a delay cell between its clock net and its clock
+  # pin: the smallest of the ladder that covers the shortfall, or a smaller
+  # one where the paths it launches, its hold at the fast corner or the
+  # latest clock arrival over all clk_core sinks (so that insertion and skew
+  # stay as they are) leave less room. The ladder's delays are Liberty's for
+  # a 5 fF load at 0.1 ns of input slew.
+  set skew_cells {}
+  if {$::env(RGS_ECO_ROUND) == 6} {
+    set skew_margin 0.10
+    set ladder {
+      sg13g2_buf_2 0.15 0.09
+      sg13g2_dlygate4sd1_1 0.24 0.13
+      sg13g2_dlygate4sd2_1 0.32 0.17
+      sg13g2_dlygate4sd3_1 0.60 0.30
+    }
+    set latest 0.0
+    foreach pin [concat [all_registers -clock_pins -clock clk_core] [get_pins */A_CLK]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    puts [format "eco: latest clk_core arrival %.3f ns" $latest]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -slack_max $skew_margin] {
+      set pin [$path_end pin]
+      if {[get_full_name $pin] ne "[get_full_name [$pin instance]]/D"} continue
+      lappend ends [get_full_name [$pin instance]] [expr {[$path_end slack] * 1e9}]
+    }
+    # Clock pins over the typical corner's slew
+    # u_staging.sram_read[1] read 165 ps at the typical corner against
+    # 150 ps (run SF2) and 206 ps at the slow one, on a leaf 280 um from its
+    # driver; the next register clock pin reads 125 ps at the slow corner.
+    # Each register clock pin over 0.18 ns at the slow corner gets the
+    # ladder's first cell beside it.
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+      set slew [get_property $pin slew_max]
+      set cell [get_full_name [$pin instance]]
+      if {$slew > 0.18 && [lsearch -exact $ends $cell] < 0} {
+        puts [format "eco: %s has %.3f ns of clock slew at the slow corner" [get_full_name $pin] $slew]
+        lappend ends $cell slew
+      }
+    }
+    foreach {cell slack} $ends {
+      set inst [get_cells $cell]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![string match $scan_flop_pattern [[$db_inst getMaster] getName]]} continue
+      set clock_pin [get_pins $cell/CLK]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      set launched [find_timing_paths -from $inst -path_delay max -corner slow]
+      set out [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e9 : 10.0}]
+      set held [find_timing_paths -to $inst -path_delay min -corner fast]
+      set hold [expr {[llength $held] ? [[lindex $held 0] slack] * 1e9 : 10.0}]
+      set need [expr {$slack eq "slew" ? 0.0 : $skew_margin - $slack}]
+      set chosen ""
+      foreach {master slow_delay fast_delay} $ladder {
+        if {$slow_delay > $latest - 0.02 - $arrival || $slow_delay > $out - 0.3 || $fast_delay > $hold - 0.15} break
+        set chosen $master
+        set chosen_delay $slow_delay
+        if {$slow_delay >= $need} break
+      }
+      if {$chosen eq ""} {
+        puts [format "eco: %s is left: %.3f ns to the latest arrival, %.3f ns launched, %.3f ns hold at fast" $cell [expr {$latest - $arrival}] $out $hold]
+        continue
+      }
+      dict set skew_cells [$db_inst getName] $chosen
+      puts [format "eco: %s, slack %s, gets %s (%.2f ns; %.3f ns to the latest arrival, %.3f ns launched, %.3f ns hold at fast)" \
+        $cell $slack $chosen $chosen_delay [expr {$latest - $arrival}] $out $hold]
+    }
+  }
+
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
   set index 0
   dict for {net_name driver} $drivers {
@@ -229,6 +319,24 @@ if {$::env(RGS_ECO_ROUND) < 4} {
     }
   }
   puts "eco: $far_index far clock sinks buffered"
+
+  set skew_index 0
+  dict for {cell master} $skew_cells {
+    set inst [$block findInst $cell]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set sink_net [odb::dbNet_create $block clknet_${round_name}_skew_$skew_index]
+    $sink_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${round_name}_skew_$skew_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sink_net
+    $iterm disconnect
+    $iterm connect $sink_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr skew_index
+  }
+  puts "eco: $skew_index clock pins delayed or buffered"
 }
 
 # Clock nets over the fanout limit or spread apart
