@@ -4,15 +4,23 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 dest=${1:-build/final/src}
-command -v rsync > /dev/null || { echo "final_source: rsync is missing" >&2; exit 1; }
+for tool in rsync flock; do
+  command -v $tool > /dev/null || { echo "final_source: $tool is missing" >&2; exit 1; }
+done
 
 # The copy is made in a staging folder and then synchronized by content, so
 # that files a running bench or sign-off reads are rewritten only when their
 # content changes. A copy rewritten in place while sign-off's gate-level
 # bench read its test cases failed one run (run record of SF2).
+# Runs of this script for the same copy take turns, each in a staging
+# folder of its own: two at once (a sign-off and `make final-views`) once
+# emptied each other's staging folder and left a partial copy.
 final=$dest
-dest=$dest.stage
-rm -rf "$dest"
+mkdir -p "$(dirname "$final")"
+exec 9> "$final.lock"
+flock 9
+dest=$(mktemp -d "$final.stage.XXXXXX")
+trap 'rm -rf "$dest"' EXIT
 mkdir -p "$dest/tests"
 for folder in rtl model tb doc designs constraints; do
   cp -r "$folder" "$dest/"
@@ -57,5 +65,4 @@ with open("%s/designs/rgs_final.json" % stage, "w") as handle:
 PYTHON
 mkdir -p "$final"
 rsync -rl --checksum --delete "$dest/" "$final/"
-rm -rf "$dest"
 echo "final_source: $final ready"
