@@ -52,7 +52,8 @@ gives eight crossings on each strap and 200 feed points for each net. The
 ``scripts/ir_sources.py``. On the signed-off base (run S5) the static drop
 at these points is 0.286% of VDD (3.4 mV) and 0.639% of VSS (7.7 mV), about
 a tenth and a fifth of the 3% limit of each rail, which leaves the rest for
-the top level's own grid. A top level with a wider strap pitch must run the
+the top level's own grid. The final revision at the same points (run SF4)
+drops 0.206% of VDD (2.5 mV) and 0.440% of VSS (5.3 mV). A top level with a wider strap pitch must run the
 drop again with its own points.
 
 The top level's TopMetal2 straps must keep the kit's spacing to each other
@@ -110,10 +111,42 @@ clock targets and stands as an open item of the base (the sign-off's own
 clock items pass, with a clock_skew figure of 0.649 ns and a port skew of
 0.361 ns at the slow corner). The earliest sinks are gain delay-line and
 settings registers near the trunk, the latest the merges' registers east of
-the bank column. The final revision's timing models give a clk_core insertion of 2.742 ns
-slow, 1.868 ns typical and 1.360 ns fast (Views below), about 0.3 ns more
-than the base's; a top level that takes the final revision must balance
-to its figures.
+the bank column.
+
+The final revision's tree is later and wider. Its figures, from its final
+database FF7 (runs/08_final_revision.rst) over all 11,066 clk_core sinks with
+the same check:
+
+.. list-table:: clk_core insertion of the final revision, run FF7 (ns)
+   :header-rows: 1
+
+   * - corner
+     - port registers, mean (range)
+     - latest sink
+     - skew over all sinks
+     - timing model, clk_core insertion
+   * - slow
+     - 2.506 (2.446 to 2.555)
+     - 3.241
+     - 1.113
+     - 2.742
+   * - typical
+     - 1.580 (1.531 to 1.620)
+     - 2.147
+     - 0.794
+     - 1.868
+   * - fast
+     - 1.072 (1.027 to 1.105)
+     - 1.520
+     - 0.615
+     - 1.360
+
+Its port registers sit about 0.35 ns (slow) later than the base's, so a top
+level that takes the final revision must balance to these figures and not
+the base's. The latest sink at the slow corner is over the 3.0 ns of the
+clock targets, and the skew is over 0.6 ns at every corner: both stand as
+open items of the final revision, while the sign-off's own clock items
+pass on it (run SF4).
 
 Reset and start-up
 ------------------
@@ -220,14 +253,12 @@ ret_valid and a TopMetal2 obstruction). The models give ret_valid
 2.580 ns (slow), 1.673 ns (typical) and 1.161 ns (fast) after clk_core at
 the smallest load.
 
-The final revision's views were written from its database FF5 by
+The final revision's views were written from its database FF7 by
 ``make final-views`` and every step passed: the same 2,548.8 x 1,699.2 um
 abstract with 230 pins and nothing on TopMetal2, a netlist of 262,835 cells
-read by Yosys with no warning, and models that give ret_valid 2.687 ns
-(slow), 1.727 ns (typical) and 1.188 ns (fast) after clk_core, with a
-clk_core insertion of 2.742, 1.868 and 1.360 ns. The final revision is not
-signed off (run SF2 in runs/08_final_revision.rst), so its views are for
-trial integration only.
+read by Yosys with no warning, and models that give ret_valid 2.686 ns
+(slow), 1.726 ns (typical) and 1.187 ns (fast) after clk_core, with a
+clk_core insertion of 2.742, 1.868 and 1.360 ns.
 
 Scan and test modes
 -------------------
@@ -332,8 +363,10 @@ revisions.
 
 The final revision is built from the base's sources with ``eco/final.patch``
 applied to a copy, and its sign-off holds it to the base's outline, pins and
-pin order, which passes (run SF2). Its layout is routed in the base's
-floorplan with five ECO rounds and is not signed off: at the slow corner it
-misses setup by 0.220 ns on five endpoints, one net is over the slew limit,
-one clock pin is over 150 ps at typical, and its layout netlist fails one
-gate-level run (runs/08_final_revision.rst).
+pin order, which passes. Its layout is routed in the base's floorplan with
+seven ECO rounds, the sixth of which delays the clock of thirteen capture
+registers with setup to spare on the paths they launch (useful skew), and
+it has a SIGNOFF PASS (run SF4 in runs/08_final_revision.rst: slow setup
++0.067 ns, fast hold +0.054 ns). Its clock tree is later and wider than the
+base's (Clocks, above), and its own clock check misses insertion at the slow
+corner and skew at every corner.

@@ -274,9 +274,8 @@ their leaf onto a far-sink buffer are weighting registers
 ``u_merge[0].weight_bits[1]``), each a stage of a shift register or serial
 adder whose neighbours stay on the leaf. Since the miss depends on the start
 values (ones, seeds 2 and 3 pass), a register or SRAM word whose start value
-reaches the weighting is the other lead. Neither is a finding: the
-simulation was not repeated without those buffers or with other start
-values, and the cause stays open (signoff/pending).
+reaches the weighting is the other lead. Neither was tested in SF2. The cause
+was found afterwards, and it is neither (SF3, below).
 
 A sixth round was tried on FF5 as an experiment (scratch copy of round 5
 with round 6 reading eco5, 6 threads): it found 2 slow drivers on failing
@@ -294,3 +293,223 @@ repair_timing's sizing on the routed database at its cause (as the base's
 third round did for the same path) or a register between the merge's
 select and the adder; neither was run. The sixth round was not taken into
 the flow.
+
+Sign-off of FF5 with the own checks (SF3)
+-----------------------------------------
+
+SF3 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=7 make signoff`` on
+commit 809fc98, with FF5 in the build folder and the same pending rows as
+SF2. Its verdict line and the checks that did not pass::
+
+    OPEN  electrical   25 of 28 items passed, 566 s
+    OPEN  slack        56 of 57 items passed, 575 s
+    OPEN  clocks       21 of 24 items passed, 907 s
+    FAIL  gatesim      24 of 25 items passed, 1687 s
+            fail pending/final/test=framing: nothing fails under the pending row rgs_final:gatesim:final/test=framing: remove the row
+    PASS  drc          3 of 3 items passed, 5122 s
+    SIGNOFF FAIL rgs-final (not signed off): 26 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+Slack (-0.22015 ns), slew (u_merge[0].cell_1885/Y 2.596 ns) and the typical
+clock-pin slew (165.41 ps at u_staging.sram_read[1]) read as in SF2; DRC,
+which SF2 had not finished, passes with no marker. Every gate-level run
+passes, the layout netlist's framing test from seed 1 included.
+
+SF2's gate-level miss had its cause outside the netlist. SF2's run of
+test framing from seed 1 wrote its log at 03:51, and the final revision's
+source copy (``build/final/src``, which holds the bench's test cases) was
+rewritten at 03:51:32 by a ``make final-views`` started beside the
+sign-off: scripts/final_source.sh then deleted the copy and built it again
+in place, so the bench read test cases that were being rewritten. The same
+binary, run again with the same command line (its ``.cmd`` file) after the
+copy was whole, passes, and so do seeds 1 to 12 of test framing on both
+netlists. final_source.sh now builds the copy in a staging folder and
+synchronizes it by content (809fc98), and runs for the same copy take turns
+under a lock (b00d771, after two runs at once had emptied each other's
+staging folder; the sign-off started on that broken copy was stopped in its
+first checks and started again as SF4). The pending row was removed.
+
+The project's own checks on FF5 (``build/signoff/own_checks_final.txt``):
+8 passed, 6 failed. Scan shift (8 chains, 11,487 scan flops, 1,836 cycles),
+its broken-chain input, the four-state reset check and its bad input,
+TopMetal2 (no TM2.bR violation) and the clock check's bad input pass. The
+floorplan check fails merge_cells (7,419 merge cells outside their channel
+and west mouth) and its bad-input run failed because the utilization case
+expected a FAIL that the final revision's check does not give: the final's
+utilization is a figure against about 56%, so the bad input now runs with
+the base's rule (889b88b). The clock check::
+
+    FAIL  insertion slow         3.242 ns at u_peak.level_centre[84]$_DFF_PN0_/CLK, limit 3.000 ns
+    FAIL  skew slow              1.113 ns (2.129 to 3.242 ns, from u_merge[0].difference[17]$_DFFE_PN0P_/CLK), early arrivals 1.007 ns, limit 0.600 ns
+    FAIL  skew typ               0.794 ns (1.353 to 2.147 ns, ...)
+    FAIL  slew typ               165 ps at u_staging.sram_read[1]$_DFF_PN0_/CLK, 1 pins over 150 ps, limit 150 ps
+    FAIL  skew fast              0.615 ns (0.905 to 1.520 ns, ...)
+
+The final revision's tree is later than the base's at every unit and
+wider. Late arrivals over every clk_core sink at the slow corner, by unit
+(probe on FF7, which has the same tree; the base's F5 in brackets): the
+lanes 2.188 to 2.552 ns (1.817 to 2.216), the merges 2.128 to 3.060 ns with
+747 of 2,312 sinks after 2.8 ns (1.813 to 2.494, 1,700 sinks), the peak
+engine 2.312 to 3.241 ns (1.978 to 2.446). The final revision has four
+more gated branches than the base (each merge's weight gate, 226 sinks
+each) and the tree builder placed 46 delay buffers against the base's 27,
+three of them ahead of the register trunk; only 40 of the 1,065 sinks
+after 2.8 ns hang below the ECO rounds' split buffers. The tree was not
+rebuilt, which would rerun the final revision's route and every ECO round;
+insertion and skew stay listed (signoff/pending).
+
+Sixth ECO round (FF6)
+---------------------
+
+FF5's five failing endpoints are all peak-engine field sums
+(``u_peak.field_sum[10]`` to ``[15]``, ``[51]``, ``[52]``), captured 0.27 ns
+before their launch (2.483 ns against 2.753 ns at the slow corner) on data
+that runs from ``u_merge[1].peak_buffer[2]`` at x = 1,858 um west to the
+merge's select mux at x = 1,220 um in its channel and back east to the
+peak engine at x = 2,003 um, then 700 um south and back along the adder. A
+probe of the capture registers on FF5's extraction::
+
+    u_peak.field_sum[11]  setup -0.220  out 2.240  hold fast 1.238  hold slow 3.186
+    u_peak.field_sum[13]  setup -0.061  out 3.067  hold fast 0.947  hold slow 2.446
+    u_peak.field_sum[52]  setup -0.052  out 3.562  hold fast 1.113  hold slow 2.862
+
+where out is the worst setup slack of the paths each register launches.
+Every one has over 2 ns to give on the paths it launches and over 0.9 ns of
+hold at the fast corner, so the round takes the time from the capture
+clock: round 6 (flow/eco.tcl) gives each register whose setup slack is under
+0.10 ns a delay cell between its leaf net and its clock pin, the smallest of
+sg13g2_buf_2, dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1 (0.15, 0.24,
+0.32 and 0.60 ns at the slow corner from Liberty) that covers the
+shortfall, within 0.3 ns of the launched slack, 0.15 ns of the fast hold
+and the latest clk_core arrival (3.242 ns), so that insertion and skew stay
+as they were. It also gives each register clock pin over 0.18 ns of slew at
+the slow corner an sg13g2_buf_2: only u_staging.sram_read[1] (0.206 ns;
+the next register pin reads 0.125 ns), the pin over 150 ps at the typical
+corner. Round 5's slow-driver buffering is not repeated. The round ran as a
+scratch build of FF5 (8 threads, ``RGS_ECO_ROUND=6`` on eco5.odb and its
+extraction) with the code committed in 889b88b, whose round 6 differs from
+the run's only in the lines for round 7::
+
+    eco: latest clk_core arrival 3.242 ns
+    eco: u_peak.field_sum[11]$_DFF_PN0_, slack -0.22015189671265034, gets sg13g2_dlygate4sd2_1 (0.32 ns; 0.498 ns to the latest arrival, 2.240 ns launched, 1.238 ns hold at fast)
+    eco: u_peak.field_sum[13]$_DFF_PN0_, slack -0.06136069430340285, gets sg13g2_dlygate4sd1_1 (0.24 ns; ...)
+    eco: u_staging.sram_read[1]$_DFF_PN0_, slack slew, gets sg13g2_buf_2 (0.15 ns; 0.925 ns to the latest arrival, 5.311 ns launched, 1.987 ns hold at fast)
+    eco: 1 drivers buffered for slew and capacitance
+    eco: 14 clock pins delayed or buffered
+    nets routed again 56
+    router violations 0
+    antenna rounds 0, nets still over the ratio 0
+
+On its own extraction (flow/extract.tcl) FF6 reads slow setup +0.068 ns
+(TNS 0), slow hold +0.134 ns, fast hold +0.055 ns, and one slew violator
+left: ``u_staging.cell_724/Y`` at 2.51 ns against 2.507 ns, a net that the
+round's re-route lengthened.
+
+Seventh ECO round (FF7)
+-----------------------
+
+Round 7 buffers, as round 4 does, every driver of a net with a pin over
+95% of the slow corner's slew limit (Liberty's default_max_transition,
+2.5074 ns), so that its own re-route leaves them inside the limit. Scratch
+build of FF6, 8 threads, code of 889b88b::
+
+    eco: _75474_ gets eco7_slew_buffer_0 after u_staging.cell_724
+    eco: _69825_ gets eco7_slew_buffer_1 after u_peak.cell_28868
+    eco: _35004_ gets eco7_slew_buffer_2 after u_merge\[0\].cell_1565
+    eco: 3 drivers buffered for slew and capacitance
+    nets routed again 42
+    router violations 0
+    antenna rounds 0, nets still over the ratio 0
+
+The two scratch databases became the build's ``eco6.odb`` and ``eco7.odb``
+(with round 6's input extraction), every round's input hash was marked for
+the committed eco.tcl (rounds 1 to 5 run the same code as before, rounds
+1 to 4 of the base too; neither was rerun), and ``make final`` (ECO_ROUNDS=7)
+then ran the finish and GDS stages. The finish stage's extraction::
+
+    slow  setup WNS   0.068 ns  TNS     0.000 ns
+    slow  hold  WNS   0.133 ns  TNS     0.000 ns
+    fast  setup WNS   2.446 ns  TNS     0.000 ns
+    fast  hold  WNS   0.054 ns  TNS     0.000 ns
+    standard cell area 1701343 um2, row area 3086538 um2, utilization 55.1%
+
+with no slew or capacitance violator at the slow corner (the one fanout
+line, place38292/X with 12, counts 8 antenna diodes among its loads). The
+worst endpoints are now ``u_peak.field_sum[15]`` (+0.07 ns) and
+``[11]`` (+0.08 ns), then merges' and the gain unit's registers at +0.10 to
++0.12 ns. The own clock check on FF7 reads the typical corner's clock-pin
+slew at 96 ps, no pin over 150 ps; insertion and skew read as on FF5
+(3.241 ns, 1.113 ns slow).
+
+Sign-off of FF7 (SF4)
+---------------------
+
+SF4 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=12 make signoff`` on
+commit b00d771, with FF7 in the build folder and the final revision's
+slack, slew and clock-slew rows taken out of signoff/pending (62c448b). Two
+starts before it were stopped: the first a few seconds in, to take those
+rows out, and the second in its first checks, because a ``make
+final-views`` started beside it had left a partial source copy (SF3,
+above). The flow step found every stage up to date. Verdict::
+
+    PASS  electrical   28 of 28 items passed, 576 s
+    PASS  slack        57 of 57 items passed, 597 s
+    PASS  frozen       5 of 5 items passed, 749 s
+    PASS  gatesim      24 of 24 items passed, 932 s
+    PASS  clocks       24 of 24 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1632 s
+    PASS  lvs          12 of 12 items passed, 1866 s
+    PASS  drc          3 of 3 items passed, 6188 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=108.72 period_ns=7.407 setup_slack_ns=0.06691 hold_slack_ns=0.054455 ...
+    SIGNOFF PASS rgs-final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The flow's slack (FF7: +0.068 ns slow setup, +0.054 ns fast hold) lies
+within 2 ps of the sign-off's. Further figures from SF4's report: setup
++1.574 ns typical and +2.364 ns fast, hold +0.133 ns slow and +0.108 ns
+typical, shift and capture setup +0.819 ns slow; static drop VDD 0.206%
+(2.47 mV) and VSS 0.440% (5.29 mV); 108.7 mW on the workload (clock
+37.0 mW, SRAMs 8.6 mW); clock-pin slew 85.4 ps at the typical corner;
+sign-off's clock_skew figure 1.060 ns and port skew 0.475 ns (its clock
+items set no bound on the first); coverage 99.72% of lines and 98.89% of
+branches; 93.3% of mutants caught, 85.0% in control. SF4 wrote the
+rgs-final rows of runs/signoff.csv.
+
+The project's own checks on FF7 (``build/signoff/own_checks_final.txt``):
+the final revision's sign-off passes, and so do the floorplan check's bad
+input (now on the base's utilization rule), the clock check's bad input,
+scan shift and its broken chain, the reset check and its bad input, and
+TopMetal2. These fail::
+
+    FAIL  merge_cells            7419 merge cells outside their channel and west mouth, ...
+    FAIL  insertion slow         3.241 ns at u_peak.level_centre[84]$_DFF_PN0_/CLK, limit 3.000 ns
+    FAIL  skew slow              1.113 ns (2.128 to 3.241 ns, from u_merge[0].difference[17]$_DFFE_PN0P_/CLK), early arrivals 1.007 ns, limit 0.600 ns
+    FAIL  skew typ               0.794 ns (1.353 to 2.147 ns, ...), limit 0.600 ns
+    PASS  slew typ               96 ps at u_merge[0].u_bank[0].u_macro/A_CLK, 0 pins over 150 ps, limit 150 ps
+    FAIL  skew fast              0.615 ns (0.905 to 1.520 ns, ...), limit 0.600 ns
+
+and stand in signoff/pending (own:final_clock_insertion,
+own:final_clock_skew, own:final_merge_cells). A weakness of the floorplan
+check's bad input on this revision: its stray merge cell is meant to fail
+merge_cells, but the final revision's database already fails that item, so
+on this revision the case shows only that the item still fails.
+
+Release bars (RL1, RL2)
+-----------------------
+
+With both revisions passing sign-off, the release bars were run on each,
+in the working tree of b00d771 with the records of this section not yet
+written:
+
+- RL1, ``signoff run signoff/rgs.toml --release -j 3 --out
+  build/signoff/release_base`` on the base's F5: ``SIGNOFF PASS rgs-base:
+  30 passed; not applicable: frozen, rebuilt, levels, faults``, the record
+  check passing (17 of 17 figures within 2% of S5's rows).
+- RL2, ``signoff run signoff/rgs_final.toml --release -j 8 --out
+  build/signoff/release_final`` on FF7: had not finished when this record
+  was written, so its verdict is not recorded.
+
+Neither is release 1.0: the figures of both revisions come from runs that
+found their build folders up to date (S5, SF4) rather than one ``make
+signoff`` from a clean checkout, which takes longer than a session here
+(about six hours of flow for the base before the final revision), and the
+own checks above miss.

@@ -432,6 +432,66 @@ changed, as their record says.
      - 0 router markers
      - \-
      - 55.1%
+   * - SF3
+     - sign-off on FF5, commit 809fc98, with the own checks
+     - sign-off, final revision: slack, electrical and clocks open, gatesim's pending row stale
+     - -0.220
+     - -0.387
+     - +0.055
+     - 0
+     - DRC 0
+     - 1,701,105
+     - 55.1%
+   * - FF6
+     - FF5 after ECO round 6 (useful skew, flow of 889b88b, 8 threads)
+     - detailed route (extracted), final revision
+     - +0.068
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers
+     - \-
+     - 55.1%
+   * - FF7
+     - FF6 after ECO round 7 (slew margin, flow of 889b88b, 8 threads)
+     - final database, final revision
+     - +0.068
+     - 0
+     - +0.054
+     - 0
+     - 0 router markers
+     - 1,701,343
+     - 55.1%
+   * - SF4
+     - sign-off on FF7, commit b00d771, with the own checks
+     - sign-off, final revision: SIGNOFF PASS; own clock and merge-cell checks miss
+     - +0.067
+     - 0
+     - +0.054
+     - 0
+     - DRC 0
+     - 1,701,343
+     - 55.1%
+   * - RL1
+     - release bars on the base's F5, working tree of b00d771
+     - sign-off --release, base: SIGNOFF PASS
+     - +0.047
+     - 0
+     - +0.063
+     - 0
+     - DRC 0
+     - 1,586,484
+     - 51.4%
+   * - RL2
+     - release bars on FF7, working tree of b00d771
+     - sign-off --release, final revision: not finished
+     - +0.067
+     - 0
+     - +0.054
+     - 0
+     - \-
+     - 1,701,343
+     - 55.1%
    * - P14
      - flow of 43271dc (merge cells moved into their channels)
      - global route repair, stopped
@@ -455,5 +515,6 @@ Rows R1 to S2 are in ``06_first_full_pass.rst``. F rows are the flow's own
 extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
-placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5, SF2 and X6, the final
-revision, are in ``08_final_revision.rst``.
+placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5, SF2, X6, SF3, FF6, FF7,
+SF4, RL1 and RL2, the final revision and the release bars, are in
+``08_final_revision.rst``.

@@ -26,9 +26,14 @@ merge_cells item (1,900 merge cells outside their channels). `make signoff`
 as a whole therefore fails, and the base is not fully signed off against the
 project's own targets. The RTL is frozen (Specification, RTL freeze).
 
-Release 1.0 has not been made: the final revision (eco/) is routed in the
-same outline, pins, macros and power grid, and its sign-off SF2 misses
-slack, electrical, clocks and gatesim (below).
+Both revisions now pass the sign-off command: the final revision (eco/)
+has SIGNOFF PASS in run SF4 (below), and `signoff run --release` passes on
+the base (run RL1; RL2, on the final revision, had not finished, below).
+Release 1.0 is still not made, because neither revision's figures come
+from one `make signoff` on a clean checkout, and the project's own checks
+miss on both (clock skew and merge cells on the base; clock insertion,
+clock skew and merge cells on the final revision), each listed in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,31 +66,52 @@ slack, electrical, clocks and gatesim (below).
 | four-state reset, TopMetal2 spacing | own checks | reset check passes; TM2.bR passes, the block draws no TopMetal2 | S5 own checks |
 | merge cells beside their banks | own floorplan check | 1,900 merge cells outside their channel and west mouth (fails) | F5, S5 own checks |
 
-Final revision (eco/, runs/08_final_revision.rst): database FF5, the
-base's flow with a fifth ECO round (commit 4a42b40; round 5's database came
-from a scratch run of the committed round's code, as the record says), and
-its sign-off SF2, `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make
-signoff` on commit 4a42b40. SF2 is not signed off: slack, electrical,
-clocks and gatesim miss, each listed in `signoff/pending` under rgs_final,
-and its DRC check and the project's own checks of the final revision had
-not finished when this record was written, so they are not run yet.
+Final revision (eco/, runs/08_final_revision.rst): database FF7, the
+base's flow with seven ECO rounds for the final revision (rounds 6 and 7
+ran as scratch builds of the committed code of 889b88b at 8 threads, and
+their databases were taken into the build, as the record says), and its
+sign-off SF4, `REVISIONS=final SIGNOFF_ARGS=--record THREADS=12 make
+signoff` on commit b00d771: SIGNOFF PASS rgs-final, 30 checks pass in every
+mode and corner. The run found the flow up to date in the build folder; it
+was not a run from a clean checkout. runs/signoff.csv holds SF4's recorded
+figures for rgs-final. Of the project's own checks on the same database,
+the clock check's insertion at the slow corner (3.241 ns against 3.0 ns)
+and its skew at every corner, and the floorplan check's merge_cells item,
+fail and stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline, pins, pin order, power grid | the base's | frozen check passes (5 of 5 items) against the base's final database | SF2 |
-| planned size | 89,000 cells | 91,026 cells in synthesis (reports/synth_units.txt; the base 86,226 there) | FF5 synthesis |
-| utilization | about 56% | 55.1% (1,701,105 um2 of cells in the base's 3,086,538 um2 of rows) | FF5 |
-| clk_core setup, func, slow | 7.407 ns | WNS -0.220 ns, TNS -0.387 ns, 5 of 23,991 endpoints (u_merge[1].peak_buffer[2] to u_peak.field_sum[11]); flow -0.220 ns | SF2, FF5 |
-| hold, fast | met | +0.055 ns in the flow | FF5 |
-| slew, slow corner | 2.507 ns | one net at 2.60 ns (u_merge[0].cell_1885/Y) | SF2 |
-| clock-pin slew, typical | at most 150 ps | 165.4 ps, 1 of 11,487 pins over | SF2 |
-| gate-level simulation | every run passes | 23 of 24: the layout netlist fails test framing from seed 1 (cause not found) | SF2 |
-| testbench on the RTL | every run passes | bench 16 of 16 items pass | SF2 |
-| throughput and latency | 128 cycles a pixel, at most 1,100 cycles | 128 cycles, latency 1,037 cycles (FIGURE lines of the workload run) | SF2 bench |
-| views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF5 |
+| sign-off, final revision | SIGNOFF PASS | SIGNOFF PASS rgs-final, 30 checks pass | SF4 |
+| outline, pins, pin order, power grid | the base's | frozen check passes (5 of 5 items) against the base's final database | SF4 |
+| planned size | 89,000 cells | 91,014 cells in synthesis, 88,514 logic | SF4 |
+| utilization | about 56% | 55.1% (1,701,343 um2 of cells in the base's 3,086,538 um2 of rows) | FF7 |
+| clk_core setup, func, slow | 7.407 ns | WNS +0.06691 ns (flow +0.068 ns); +1.574 ns typical, +2.364 ns fast | SF4, FF7 |
+| hold, every mode and corner | met | +0.054455 ns worst (fast; flow +0.054), +0.108 ns typical, +0.133 ns slow | SF4, FF7 |
+| shift and capture, 40 ns | met | setup +0.819 ns slow, hold +0.054 ns fast | SF4 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items | SF4 |
+| clock-pin slew, typical | at most 150 ps | 85.4 ps (sign-off); 96 ps over all sinks (own check) | SF4, FF7 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 3.241 / 1.113 ns slow (both fail), 2.147 / 0.794 ns typical (skew fails), 1.520 / 0.615 ns fast (skew fails), over all 11,066 sinks (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 1.060 ns and port skew 0.475 ns | FF7, SF4 |
+| port registers' insertion, for the neighbours | none set | 2.506 ns slow, 1.580 ns typical, 1.072 ns fast (mean over 115) | FF7 |
+| static IR drop | at most 3% per rail | VDD 0.206% (2.5 mV), VSS 0.440% (5.3 mV) | SF4 |
+| power, workload | none set | 108.7 mW at 135 MHz (clock 37.0 mW, SRAMs 8.6 mW) | SF4 |
+| DRC, LVS, routing | clean | DRC 0 markers, LVS 12 of 12 items, 0 router markers | SF4 |
+| testbench and gate-level simulation | every run passes | bench 16 of 16 items; gatesim 24 of 24 items | SF4 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.72% lines, 98.89% branches; 93.3% of mutants, 85.0% in control | SF4 |
+| throughput and latency | 128 cycles a pixel, at most 1,100 cycles | 128 cycles, latency 1,037 cycles (FIGURE lines of the workload run) | SF4 bench |
+| scan shift, reset, TopMetal2 | own checks | 8 chains, 11,487 scan flops shift; reset check passes; no TM2.bR violation | SF4 own checks |
+| merge cells beside their banks | own floorplan check | 7,419 merge cells outside their channel and west mouth (fails) | SF4 own checks |
+| views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF7 |
 
-Release 1.0 is not signed off: the final revision misses the items above,
-so `signoff run --release` was not run on either revision.
+![routed final revision, Metal2 to TopMetal1](runs/layout_routed_final.png)
+
+Release bars: `signoff run signoff/rgs.toml --release` (run RL1, on the base's
+F5 with the working tree of b00d771) gives SIGNOFF PASS rgs-base, 30 checks
+pass, the record check among them; `signoff run signoff/rgs_final.toml
+--release` (run RL2, on FF7) had not finished when this was written. Release
+1.0 is not made:
+the README's figures come from S5 and SF4, which each found their build
+folder up to date instead of building from a clean checkout, and the own
+checks above miss.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
