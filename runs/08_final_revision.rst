@@ -438,7 +438,12 @@ worst endpoints are now ``u_peak.field_sum[15]`` (+0.07 ns) and
 ``[11]`` (+0.08 ns), then merges' and the gain unit's registers at +0.10 to
 +0.12 ns. The own clock check on FF7 reads the typical corner's clock-pin
 slew at 96 ps, no pin over 150 ps; insertion and skew read as on FF5
-(3.241 ns, 1.113 ns slow).
+(3.241 ns, 1.113 ns slow). The delayed registers' clock pins arrive at
+2.694 to 3.071 ns at the slow corner: round 6 capped each at the latest
+sink, which already missed the 3.0 ns insertion target, so
+``u_peak.field_sum[11]`` (3.071 ns) is now also over that target, and 139
+sinks on 33 leaf nets arrive after 2.98 ns (most on u_merge[3]'s weight-gate
+leaves). A fix of the insertion has to take the delay cells into account.
 
 Sign-off of FF7 (SF4)
 ---------------------
