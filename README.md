@@ -90,7 +90,7 @@ fail and stand in `signoff/pending`.
 | shift and capture, 40 ns | met | setup +0.819 ns slow, hold +0.054 ns fast | SF4 |
 | slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items | SF4 |
 | clock-pin slew, typical | at most 150 ps | 85.4 ps (sign-off); 96 ps over all sinks (own check) | SF4, FF7 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 3.241 / 1.113 ns slow (both fail), 2.147 / 0.794 ns typical (skew fails), 1.520 / 0.615 ns fast (skew fails), over all 11,066 sinks (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 1.060 ns and port skew 0.475 ns | FF7, SF4 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 3.241 / 1.113 ns slow (both fail; round 6's delay cell also puts u_peak.field_sum[11] at 3.071 ns), 2.147 / 0.794 ns typical (skew fails), 1.520 / 0.615 ns fast (skew fails), over all 11,066 sinks (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 1.060 ns and port skew 0.475 ns | FF7, SF4 |
 | port registers' insertion, for the neighbours | none set | 2.506 ns slow, 1.580 ns typical, 1.072 ns fast (mean over 115) | FF7 |
 | static IR drop | at most 3% per rail | VDD 0.206% (2.5 mV), VSS 0.440% (5.3 mV) | SF4 |
 | power, workload | none set | 108.7 mW at 135 MHz (clock 37.0 mW, SRAMs 8.6 mW) | SF4 |
