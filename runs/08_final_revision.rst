@@ -477,7 +477,10 @@ typical, shift and capture setup +0.819 ns slow; static drop VDD 0.206%
 sign-off's clock_skew figure 1.060 ns and port skew 0.475 ns (its clock
 items set no bound on the first); coverage 99.72% of lines and 98.89% of
 branches; 93.3% of mutants caught, 85.0% in control. SF4 wrote the
-rgs-final rows of runs/signoff.csv.
+rgs-final rows of runs/signoff.csv. The layout picture of FF7 (Metal2 to
+TopMetal1, ``klayout -zz -r scripts/routed_picture.py -rd
+gds=build/final/final.gds -rd png=runs/layout_routed_final.png``) is
+``layout_routed_final.png``.
 
 The project's own checks on FF7 (``build/signoff/own_checks_final.txt``):
 the final revision's sign-off passes, and so do the floorplan check's bad

@@ -102,16 +102,16 @@ fail and stand in `signoff/pending`.
 | merge cells beside their banks | own floorplan check | 7,419 merge cells outside their channel and west mouth (fails) | SF4 own checks |
 | views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF7 |
 
-![routed final revision, Metal2 to TopMetal1](runs/layout_routed_final.png)
+The final revision's routed layout (Metal2 to TopMetal1, from FF7's GDS by
+scripts/routed_picture.py) is runs/layout_routed_final.png.
 
 Release bars: `signoff run signoff/rgs.toml --release` (run RL1, on the base's
 F5 with the working tree of b00d771) gives SIGNOFF PASS rgs-base, 30 checks
 pass, the record check among them; `signoff run signoff/rgs_final.toml
---release` (run RL2, on FF7) had not finished when this was written. Release
-1.0 is not made:
-the README's figures come from S5 and SF4, which each found their build
-folder up to date instead of building from a clean checkout, and the own
-checks above miss.
+--release` (run RL2, on FF7) had not finished when this was written.
+Release 1.0 is not made: the README's figures come from S5 and SF4, which
+each found their build folder up to date instead of building from a clean
+checkout, and the own checks above miss.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
