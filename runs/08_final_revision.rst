@@ -505,7 +505,7 @@ Release bars (RL1, RL2)
 -----------------------
 
 With both revisions passing sign-off, the release bars were run on each,
-in the working tree of b00d771 with the records of this section not yet
+in the working tree of b00d771 before the records of this section were
 written:
 
 - RL1, ``signoff run signoff/rgs.toml --release -j 3 --out
@@ -513,11 +513,20 @@ written:
   30 passed; not applicable: frozen, rebuilt, levels, faults``, the record
   check passing (17 of 17 figures within 2% of S5's rows).
 - RL2, ``signoff run signoff/rgs_final.toml --release -j 8 --out
-  build/signoff/release_final`` on FF7: had not finished when this record
-  was written, so its verdict is not recorded.
+  build/signoff/release_final`` on FF7: ``SIGNOFF PASS rgs-final: 31
+  passed; not applicable: rebuilt, levels, faults``, the record check
+  passing (17 of 17 figures within 2% of SF4's rows, which were in the
+  working tree then and are committed with this record's first version).
 
 Neither is release 1.0: the figures of both revisions come from runs that
 found their build folders up to date (S5, SF4) rather than one ``make
 signoff`` from a clean checkout, which takes longer than a session here
 (about six hours of flow for the base before the final revision), and the
 own checks above miss.
+
+A clean build of the base was started afterwards to see whether the flow
+repeats from an empty folder: a clone of bbcbc67 ran ``.ci/run`` (13 steps
+passed, 0 failed, 6 threads) and then ``make BUILD=build/rgs THREADS=6 gds``.
+Its synth.v, floorplan, scan, pdn, place and cts databases are byte for byte
+those of the build folder (sha256), built at 8 threads; the clone was still
+in global route when work stopped, so the later stages were not compared.

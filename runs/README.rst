@@ -484,12 +484,12 @@ changed, as their record says.
      - 51.4%
    * - RL2
      - release bars on FF7, working tree of b00d771
-     - sign-off --release, final revision: not finished
+     - sign-off --release, final revision: SIGNOFF PASS
      - +0.067
      - 0
      - +0.054
      - 0
-     - \-
+     - DRC 0
      - 1,701,343
      - 55.1%
    * - P14

@@ -28,7 +28,7 @@ project's own targets. The RTL is frozen (Specification, RTL freeze).
 
 Both revisions now pass the sign-off command: the final revision (eco/)
 has SIGNOFF PASS in run SF4 (below), and `signoff run --release` passes on
-the base (run RL1; RL2, on the final revision, had not finished, below).
+both (runs RL1 and RL2, below).
 Release 1.0 is still not made, because neither revision's figures come
 from one `make signoff` on a clean checkout, and the project's own checks
 miss on both (clock skew and merge cells on the base; clock insertion,
@@ -108,7 +108,8 @@ scripts/routed_picture.py) is runs/layout_routed_final.png.
 Release bars: `signoff run signoff/rgs.toml --release` (run RL1, on the base's
 F5 with the working tree of b00d771) gives SIGNOFF PASS rgs-base, 30 checks
 pass, the record check among them; `signoff run signoff/rgs_final.toml
---release` (run RL2, on FF7) had not finished when this was written.
+--release` (run RL2, on FF7) gives SIGNOFF PASS rgs-final, 31 checks pass,
+the record check against SF4's rows among them.
 Release 1.0 is not made: the README's figures come from S5 and SF4, which
 each found their build folder up to date instead of building from a clean
 checkout, and the own checks above miss.
