@@ -149,9 +149,17 @@ check-bad: $(BUILD)/place.odb
 	  echo "check-bad: the rotated bank passed the check"; exit 1; fi
 	@grep -q '^FAIL  orientation' $(BUILD)/logs/check_bad.log || { echo "check-bad: no orientation failure"; exit 1; }
 	$(OPENROAD) tests/cases/check_floorplan_merge_cell.tcl >> $(BUILD)/logs/check_bad.log 2>&1
-	@if RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/stray_merge_cell.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
-	  echo "check-bad: the stray merge cell passed the check"; exit 1; fi
-	@grep -q '^FAIL  merge_cells' $(BUILD)/logs/check_bad.log || { echo "check-bad: no merge_cells failure"; exit 1; }
+	@RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_bad_reference.log 2>&1 || true
+	@if RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/stray_merge_cell.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_bad_merge.log 2>&1; then \
+	  cat $(BUILD)/logs/check_bad_merge.log >> $(BUILD)/logs/check_bad.log; echo "check-bad: the stray merge cell passed the check"; exit 1; fi
+	@cat $(BUILD)/logs/check_bad_merge.log >> $(BUILD)/logs/check_bad.log
+	@grep -q '^FAIL  merge_cells' $(BUILD)/logs/check_bad_merge.log || { echo "check-bad: no merge_cells failure"; exit 1; }
+	@# The placed database may already fail merge_cells, so the stray cell must raise the count
+	@grep -qE '^(PASS|FAIL)  merge_cells' $(BUILD)/logs/check_bad_reference.log || { echo "check-bad: no merge_cells item on the placed database"; exit 1; }
+	@good=$$(sed -n 's/^FAIL  merge_cells *\([0-9]*\) .*/\1/p' $(BUILD)/logs/check_bad_reference.log); good=$${good:-0}; \
+	  bad=$$(sed -n 's/^FAIL  merge_cells *\([0-9]*\) .*/\1/p' $(BUILD)/logs/check_bad_merge.log); \
+	  if [[ -z $$bad || $$bad -le $$good ]]; then echo "check-bad: the stray merge cell left merge_cells at $${bad:-none} ($$good on the placed database)"; exit 1; fi; \
+	  echo "check-bad: merge_cells $$good on the placed database, $$bad with the stray cell"
 	$(OPENROAD) tests/cases/check_floorplan_utilization.tcl >> $(BUILD)/logs/check_bad.log 2>&1
 	@if RGS_REVISION=base RGS_CHECK_STAGE=final RGS_CHECK_DB=$(BUILD)/rows_cut.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_bad.log 2>&1; then \
 	  echo "check-bad: the cut rows passed the check"; exit 1; fi

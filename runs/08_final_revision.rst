@@ -497,9 +497,14 @@ TopMetal2. These fail::
 
 and stand in signoff/pending (own:final_clock_insertion,
 own:final_clock_skew, own:final_merge_cells). A weakness of the floorplan
-check's bad input on this revision: its stray merge cell is meant to fail
-merge_cells, but the final revision's database already fails that item, so
-on this revision the case shows only that the item still fails.
+check's bad input, found here and true of both revisions: it asserted only
+that merge_cells fails on the stray merge cell, which the placed database
+already does (1,900 cells on the base's, 7,418 on the final revision's). The
+case now moves a lane 2 merge cell from inside its channel, and check-bad
+also requires the count to rise over the placed database's: 1,900 to 1,901
+on the base and 7,418 to 7,419 on the final revision (``make check-bad`` on
+each). The same comparison, run by hand with the unmoved placed database as
+the bad input, rejects it (7,418 against 7,418).
 
 Release bars (RL1, RL2)
 -----------------------
