@@ -299,7 +299,7 @@ Sign-off of FF5 with the own checks (SF3)
 
 SF3 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=7 make signoff`` on
 commit 809fc98, with FF5 in the build folder and the same pending rows as
-SF2. Its verdict line and the checks that did not pass::
+SF2. Its verdict line, the checks that did not pass, and DRC::
 
     OPEN  electrical   25 of 28 items passed, 566 s
     OPEN  slack        56 of 57 items passed, 575 s
@@ -325,8 +325,8 @@ copy was whole, passes, and so do seeds 1 to 12 of test framing on both
 netlists. final_source.sh now builds the copy in a staging folder and
 synchronizes it by content (809fc98), and runs for the same copy take turns
 under a lock (b00d771, after two runs at once had emptied each other's
-staging folder; the sign-off started on that broken copy was stopped in its
-first checks and started again as SF4). The pending row was removed.
+staging folder; the sign-off started on that broken copy failed its design
+check, was stopped in its own checks and was started again as SF4). The pending row was removed.
 
 The project's own checks on FF5 (``build/signoff/own_checks_final.txt``):
 8 passed, 6 failed. Scan shift (8 chains, 11,487 scan flops, 1,836 cycles),
@@ -349,9 +349,9 @@ wider. Late arrivals over every clk_core sink at the slow corner, by unit
 (probe on FF7, which has the same tree; the base's F5 in brackets): the
 lanes 2.188 to 2.552 ns (1.817 to 2.216), the merges 2.128 to 3.060 ns with
 747 of 2,312 sinks after 2.8 ns (1.813 to 2.494, 1,700 sinks), the peak
-engine 2.312 to 3.241 ns (1.978 to 2.446). The final revision has four
+engine 2.312 to 3.241 ns (1.978 to 2.446). The final revision has six
 more gated branches than the base (each merge's weight gate, 226 sinks
-each) and the tree builder placed 46 delay buffers against the base's 27,
+each, and the gain unit's two weight gates, 50 and 13) and the tree builder placed 46 delay buffers against the base's 27,
 three of them ahead of the register trunk; only 40 of the 1,065 sinks
 after 2.8 ns hang below the ECO rounds' split buffers. The tree was not
 rebuilt, which would rerun the final revision's route and every ECO round;
@@ -452,9 +452,9 @@ SF4 is ``REVISIONS=final SIGNOFF_ARGS=--record THREADS=12 make signoff`` on
 commit b00d771, with FF7 in the build folder and the final revision's
 slack, slew and clock-slew rows taken out of signoff/pending (62c448b). Two
 starts before it were stopped: the first a few seconds in, to take those
-rows out, and the second in its first checks, because a ``make
-final-views`` started beside it had left a partial source copy (SF3,
-above). The flow step found every stage up to date. Verdict::
+rows out, and the second in its own checks after its design check had
+failed, because a ``make final-views`` started beside it had left a
+partial source copy (SF3, above). The flow step found every stage up to date. Verdict::
 
     PASS  electrical   28 of 28 items passed, 576 s
     PASS  slack        57 of 57 items passed, 597 s
