@@ -532,6 +532,9 @@ own checks above miss.
 A clean build of the base was started afterwards to see whether the flow
 repeats from an empty folder: a clone of bbcbc67 ran ``.ci/run`` (13 steps
 passed, 0 failed, 6 threads) and then ``make BUILD=build/rgs THREADS=6 gds``.
-Its synth.v, floorplan, scan, pdn, place and cts databases are byte for byte
-those of the build folder (sha256), built at 8 threads; the clone was still
-in global route when work stopped, so the later stages were not compared.
+Its synth.v and its floorplan, scan, pdn, place, cts and grt databases are
+byte for byte those of the build folder (sha256), which was built at 8
+threads; placement took 12 minutes, the tree 15 and global route 33 at 6
+threads. The clone was in detailed route when work stopped, so the later
+stages were not compared. A second clone, of e51beb2, passed ``.ci/run``
+too (13 steps, 0 failed).
