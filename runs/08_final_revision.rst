@@ -534,7 +534,7 @@ repeats from an empty folder: a clone of bbcbc67 ran ``.ci/run`` (13 steps
 passed, 0 failed, 6 threads) and then ``make BUILD=build/rgs THREADS=6 gds``.
 Its synth.v and its floorplan, scan, pdn, place, cts and grt databases are
 byte for byte those of the build folder (sha256), which was built at 8
-threads; placement took 12 minutes, the tree 15 and global route 33 at 6
+threads; placement took 12 minutes, the tree 7 and global route 30 at 6
 threads. The clone was in detailed route when work stopped, so the later
 stages were not compared. A second clone, of e51beb2, passed ``.ci/run``
 too (13 steps, 0 failed).
