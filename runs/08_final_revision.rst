@@ -506,6 +506,83 @@ on the base and 7,418 to 7,419 on the final revision (``make check-bad`` on
 each). The same comparison, run by hand with the unmoved placed database as
 the bad input, rejects it (7,418 against 7,418).
 
+Clock tree trials on the final revision (T1 to T3)
+--------------------------------------------------
+
+Three changes to the tree stage were tried on the final revision's
+placement (``build/final/place.odb``). Each ran the tree builder as
+flow/cts.tcl calls it, with the SRAM clocks and the split of spread nets,
+and was read by ``scripts/check_clock.tcl`` on estimated wires before any
+repair, so the figures sit below the routed ones (the base reads 0.426 ns
+of slow skew there against 0.682 ns routed). The scripts were scratch
+probes and are not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - delay buffers
+     - slow arrivals (ns)
+     - slow skew (ns)
+     - typical skew (ns)
+   * - base, as built
+     - 27
+     - 2.108 to 2.534
+     - 0.426
+     - 0.347
+   * - final, as built
+     - 46
+     - 2.319 to 3.102
+     - 0.784
+     - 0.521
+   * - T1, ``-delay_buffer_derate`` 0.5 and 0
+     - 46
+     - 2.319 to 3.102
+     - 0.784
+     - 0.521
+   * - T2, ``-no_insertion_delay``
+     - 0
+     - 2.003 to 3.624
+     - 1.621
+     - 1.168
+   * - T3, delay buffers removed on STA
+     - 44
+     - 2.319 to 2.956
+     - 0.637
+     - 0.521
+
+T1 changed nothing: the builder placed the same 46 delay buffers at both
+values. T2 shows what the delay buffers are for. Without them the lanes'
+and the peak engine's registers arrive at 2.0 to 2.4 ns, but the gated
+branches come 1.0 to 1.6 ns after their gates (u_staging's beat settings at
+3.624 ns, the merges' weight registers at 3.579 ns), because their sinks
+are spread over the die. u_merge[0]'s weight registers run from x = 824 to
+1,406 um and the coefficient write gate's from y = 221 to 1,146 um. To
+match those branches the builder puts three delay buffers between the
+clk_core pin and the register trunk (0.271 to 0.803 ns on FF7's
+extraction) and chains of up to ten ahead of other gates.
+
+T3 took out a delay buffer above the latest sink, one at a time with STA
+read again, as long as the sinks below it stayed after the earliest sink
+and the new wire spanned at most 400 um. Two buffers ahead of the gain
+unit's scale and weight-done gates went, and the latest sink became
+u_coef.sram_fields[4] on the coefficient write gate's branch, with no delay
+buffer above it. The typical and fast corners did not change, since their
+latest sink was already that one. Run inside the tree stage (both corners
+loaded, before the SRAM clocks join), T3 removed one buffer (3.008 to
+2.972 ns) and stopped at u_peak.high_half[79], whose only delay buffers are
+the three ahead of the register trunk, which its two rules kept.
+
+FF7's routed latest sink, u_peak.level_centre[84] (3.241 ns), is not on a
+branch that T3 touches. Its leaf buffers hang 600 um east of their trunk
+buffer (clkbuf_8_207 at 1,653, 1,049 um, 0.35 ns of wire), and round 1's
+split put an sg13g2_buf_8 stage (0.26 ns) in between. None of the three
+trials was carried into the flow, so own:final_clock_insertion and
+own:final_clock_skew stay listed. Two changes were not tried. Gates could
+be cloned by sink group, with one copy beside each group, so that no gated
+branch needs a deep tree. The merge could also be held to its channels,
+which is the open own:final_merge_cells.
+
 Release bars (RL1, RL2)
 -----------------------
 

@@ -502,6 +502,36 @@ changed, as their record says.
      - \-
      - \-
      - \-
+   * - T1
+     - experiment: final revision's tree with the delay-buffer derate at 0.5 and 0
+     - clock tree, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - T2
+     - experiment: final revision's tree without insertion delay
+     - clock tree, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - T3
+     - experiment: final revision's tree, delay buffers removed on STA
+     - clock tree, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -516,5 +546,5 @@ extracted timing, S rows the sign-off's, whose slow corner reads about
 0.5 ns worse. Rows P5 to S3, F4, S4, F5, S5 and B2 are in ``07_closure_outline.rst``; from P12 on
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5, SF2, X6, SF3, FF6, FF7,
-SF4, RL1 and RL2, the final revision and the release bars, are in
-``08_final_revision.rst``.
+SF4, RL1 and RL2, the final revision and the release bars, and the tree
+trials T1 to T3 (clock arrivals only) are in ``08_final_revision.rst``.
