@@ -502,6 +502,26 @@ changed, as their record says.
      - \-
      - \-
      - \-
+   * - K1
+     - clean checkout of ac67e72, base, make signoff at 8 threads
+     - ECO rounds, still running when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - KF1
+     - clean checkout of ac67e72, final revision, make signoff at 8 threads
+     - ECO rounds, still running when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - T1
      - experiment: final revision's tree with the delay-buffer derate at 0.5 and 0
      - clock tree, before repair
@@ -547,4 +567,5 @@ extracted timing, S rows the sign-off's, whose slow corner reads about
 the estimates carry the sign-off's slow-corner capacitance scale, and the
 placement experiments X, Y, Z and V are listed there. Rows RF1, FF4, SF1, FF5, SF2, X6, SF3, FF6, FF7,
 SF4, RL1 and RL2, the final revision and the release bars, and the tree
-trials T1 to T3 (clock arrivals only) are in ``08_final_revision.rst``.
+trials T1 to T3 (clock arrivals only) are in ``08_final_revision.rst``, and
+the clean-checkout runs K1 and KF1 in ``09_clean_checkout.rst``.

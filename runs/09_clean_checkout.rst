@@ -1,0 +1,72 @@
+Sign-off from a clean checkout (K1, KF1)
+========================================
+
+Release 1.0 needs one ``make signoff`` from a clean checkout, and the
+figures of S5 and SF4 came from build folders that were already up to date.
+We started both revisions from a fresh ``git clone`` of ac67e72, with no
+build folder, side by side and each pinned to eight cores (taskset, cores 0
+to 7 and 7 to 14)::
+
+    REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make signoff     # K1, from 10:43
+    REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff    # KF1, from 10:54
+
+Eight threads is the count at which F5 and FF7 were built, and the flow
+repeats exactly only at a fixed count. The two runs share no stage, because
+the final revision is laid out from its own synthesis in the base's outline.
+Only its sign-off reads the base's final database, as the start of its
+[frozen] table, so KF1 signs off after K1's flow has finished.
+
+Repeatability
+-------------
+
+Each stage that finished was compared (sha256) with the database in the
+build folder that S5 and SF4 signed off. The route's SPEF differs only in
+its ``*DATE`` line, and round 1's summary is the same line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - K1 against F5's build
+     - KF1 against FF7's build
+     - K1 finished
+     - KF1 finished
+   * - synthesis to the tree (synth.v, floorplan, scan, pdn, place, cts)
+     - identical
+     - identical
+     - 11:05
+     - 11:20
+   * - global route
+     - identical
+     - identical
+     - 11:34
+     - 11:58
+   * - detailed route (route.odb)
+     - identical
+     - identical
+     - 14:15
+     - 14:54
+   * - ECO round 1 (eco1.odb)
+     - identical
+     - not reached when this was written
+     - 15:08
+     - \-
+
+Detailed route took 2 h 41 min for the base and 2 h 56 min for the final
+revision with both runs sharing the machine, against 2 h 19 min for F5's
+route. Round 1 of the base took 53 minutes with its extraction.
+
+Status
+------
+
+Neither run has reached its sign-off step yet. From F5's and FF7's stage
+times, the base needs about three more hours to its GDS (rounds 2 to 4 and
+the finish) and the final revision about nine (rounds 1 to 7 and the
+finish), then about 1.8 hours each of ``signoff run``, most of it in DRC.
+That is longer than the time left in this session, so both runs will stop
+at its end. The clone and its build folder are left under /var/cache. If
+they are still there, the next session runs the same two commands in the
+same clone, and since the Makefile rebuilds a stage only when its inputs'
+content changes, they resume at the first stage without a database. The
+last database written before the stop is checked against its log first,
+because a stage killed while writing could leave a partial file.

@@ -112,7 +112,12 @@ pass, the record check among them; `signoff run signoff/rgs_final.toml
 the record check against SF4's rows among them.
 Release 1.0 is not made: the README's figures come from S5 and SF4, which
 each found their build folder up to date instead of building from a clean
-checkout, and the own checks above miss.
+checkout, and the own checks above miss. Runs K1 and KF1
+(runs/09_clean_checkout.rst) started `make signoff` for each revision from
+a clean checkout of ac67e72. Every stage they have finished so far (through
+ECO round 1 of the base and detailed route of the final revision) is byte
+for byte the database that S5 and SF4 signed off, and neither run had
+reached its sign-off step when this was written.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
