@@ -51,16 +51,22 @@ its ``*DATE`` line, and round 1's summary is the same line for line.
      - not reached when this was written
      - 15:08
      - \-
+   * - ECO round 2 (eco2.odb)
+     - identical
+     - \-
+     - 16:03
+     - \-
 
 Detailed route took 2 h 41 min for the base and 2 h 56 min for the final
 revision with both runs sharing the machine, against 2 h 19 min for F5's
-route. Round 1 of the base took 53 minutes with its extraction.
+route. Rounds 1 and 2 of the base took 53 and 55 minutes with their
+extractions.
 
 Status
 ------
 
 Neither run has reached its sign-off step yet. From F5's and FF7's stage
-times, the base needs about three more hours to its GDS (rounds 2 to 4 and
+times, the base needs about two more hours to its GDS (rounds 3 and 4 and
 the finish) and the final revision about nine (rounds 1 to 7 and the
 finish), then about 1.8 hours each of ``signoff run``, most of it in DRC.
 That is longer than the time left in this session, so both runs will stop
