@@ -48,26 +48,27 @@ its ``*DATE`` line, and round 1's summary is the same line for line.
      - 14:54
    * - ECO round 1 (eco1.odb)
      - identical
-     - not reached when this was written
+     - identical
      - 15:08
-     - \-
+     - 16:20
    * - ECO round 2 (eco2.odb)
      - identical
-     - \-
+     - not reached when this was written
      - 16:03
      - \-
 
 Detailed route took 2 h 41 min for the base and 2 h 56 min for the final
 revision with both runs sharing the machine, against 2 h 19 min for F5's
 route. Rounds 1 and 2 of the base took 53 and 55 minutes with their
-extractions.
+extractions, and round 1 of the final revision 1 h 26 min. FF7's round 1
+had run at 7 threads and came out the same.
 
 Status
 ------
 
 Neither run has reached its sign-off step yet. From F5's and FF7's stage
 times, the base needs about two more hours to its GDS (rounds 3 and 4 and
-the finish) and the final revision about nine (rounds 1 to 7 and the
+the finish) and the final revision about eight (rounds 2 to 7 and the
 finish), then about 1.8 hours each of ``signoff run``, most of it in DRC.
 That is longer than the time left in this session, so both runs will stop
 at its end. The clone and its build folder are left under /var/cache. If
