@@ -53,22 +53,27 @@ its ``*DATE`` line, and round 1's summary is the same line for line.
      - 16:20
    * - ECO round 2 (eco2.odb)
      - identical
-     - not reached when this was written
+     - identical
      - 16:03
+     - 17:11
+   * - ECO round 3 (eco3.odb)
+     - identical
+     - not reached when this was written
+     - 17:06
      - \-
 
 Detailed route took 2 h 41 min for the base and 2 h 56 min for the final
 revision with both runs sharing the machine, against 2 h 19 min for F5's
-route. Rounds 1 and 2 of the base took 53 and 55 minutes with their
-extractions, and round 1 of the final revision 1 h 26 min. FF7's round 1
+route. Rounds 1 to 3 of the base took 53, 55 and 63 minutes with their
+extractions, and rounds 1 and 2 of the final revision 1 h 26 min and 51 min. FF7's round 1
 had run at 7 threads and came out the same.
 
 Status
 ------
 
 Neither run has reached its sign-off step yet. From F5's and FF7's stage
-times, the base needs about two more hours to its GDS (rounds 3 and 4 and
-the finish) and the final revision about eight (rounds 2 to 7 and the
+times, the base needs about an hour more to its GDS (round 4 and the
+finish) and the final revision about seven hours (rounds 3 to 7 and the
 finish), then about 1.8 hours each of ``signoff run``, most of it in DRC.
 That is longer than the time left in this session, so both runs will stop
 at its end. The clone and its build folder are left under /var/cache. If

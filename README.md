@@ -115,7 +115,7 @@ each found their build folder up to date instead of building from a clean
 checkout, and the own checks above miss. Runs K1 and KF1
 (runs/09_clean_checkout.rst) started `make signoff` for each revision from
 a clean checkout of ac67e72. Every stage they have finished so far (through
-ECO round 2 of the base and round 1 of the final revision) is byte
+ECO round 3 of the base and round 2 of the final revision) is byte
 for byte the database that S5 and SF4 signed off, and neither run had
 reached its sign-off step when this was written.
 
