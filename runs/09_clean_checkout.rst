@@ -61,6 +61,16 @@ its ``*DATE`` line, and round 1's summary is the same line for line.
      - not reached when this was written
      - 17:06
      - \-
+   * - ECO round 4 (eco4.odb)
+     - identical
+     - \-
+     - 17:50
+     - \-
+   * - finish and GDS (final.odb, final.gds)
+     - identical
+     - \-
+     - 17:55
+     - \-
 
 Detailed route took 2 h 41 min for the base and 2 h 56 min for the final
 revision with both runs sharing the machine, against 2 h 19 min for F5's
@@ -71,14 +81,18 @@ had run at 7 threads and came out the same.
 Status
 ------
 
-Neither run has reached its sign-off step yet. From F5's and FF7's stage
-times, the base needs about an hour more to its GDS (round 4 and the
-finish) and the final revision about seven hours (rounds 3 to 7 and the
-finish), then about 1.8 hours each of ``signoff run``, most of it in DRC.
-That is longer than the time left in this session, so both runs will stop
-at its end. The clone and its build folder are left under /var/cache. If
-they are still there, the next session runs the same two commands in the
-same clone, and since the Makefile rebuilds a stage only when its inputs'
-content changes, they resume at the first stage without a database. The
-last database written before the stop is checked against its log first,
-because a stage killed while writing could leave a partial file.
+K1's flow step passed at 17:55: the base's final database and GDS from the
+clean checkout are byte for byte F5's, which S5 signed off. Its ``signoff
+run`` started then, and its first groups passed (design, size, structure,
+bench, antenna, placement, coverage, equiv, crossings, grid), but the run
+takes about 1.8 hours, most of it in DRC, and the session ends before that.
+KF1 was in round 3, with rounds 4 to 7, the finish and its sign-off still to
+run (about seven hours and 1.8 hours).
+
+Both runs stop at the session's end. The clone and its build folder are
+left under /var/cache. If they are still there, the next session runs the
+same two commands in the same clone. The Makefile rebuilds a stage only
+when its inputs' content changes, so K1 goes straight to its sign-off and
+KF1 resumes at its first round without a database. The last database
+written before the stop is checked against its log first, because a stage
+killed while writing could leave a partial file.

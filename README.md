@@ -114,10 +114,10 @@ Release 1.0 is not made: the README's figures come from S5 and SF4, which
 each found their build folder up to date instead of building from a clean
 checkout, and the own checks above miss. Runs K1 and KF1
 (runs/09_clean_checkout.rst) started `make signoff` for each revision from
-a clean checkout of ac67e72. Every stage they have finished so far (through
-ECO round 3 of the base and round 2 of the final revision) is byte
-for byte the database that S5 and SF4 signed off, and neither run had
-reached its sign-off step when this was written.
+a clean checkout of ac67e72. K1's flow rebuilt the base's final database and GDS
+byte for byte as F5's, which S5 signed off, and KF1 repeated FF7's stages
+byte for byte through ECO round 2. K1's sign-off step and the rest of KF1
+had not finished when this was written.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
 
