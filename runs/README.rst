@@ -504,7 +504,7 @@ changed, as their record says.
      - \-
    * - K1
      - clean checkout of ac67e72, base, make signoff at 8 threads
-     - ECO rounds, still running when recorded
+     - GDS (F5's byte for byte), sign-off started, stopped by the session's end
      - \-
      - \-
      - \-
@@ -514,7 +514,7 @@ changed, as their record says.
      - \-
    * - KF1
      - clean checkout of ac67e72, final revision, make signoff at 8 threads
-     - ECO rounds, still running when recorded
+     - ECO round 3, stopped by the session's end
      - \-
      - \-
      - \-
