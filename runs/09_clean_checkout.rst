@@ -58,9 +58,9 @@ its ``*DATE`` line, and round 1's summary is the same line for line.
      - 17:11
    * - ECO round 3 (eco3.odb)
      - identical
-     - not reached when this was written
+     - identical
      - 17:06
-     - \-
+     - 17:56
    * - ECO round 4 (eco4.odb)
      - identical
      - \-
@@ -83,11 +83,11 @@ Status
 
 K1's flow step passed at 17:55: the base's final database and GDS from the
 clean checkout are byte for byte F5's, which S5 signed off. Its ``signoff
-run`` started then, and its first groups passed (design, size, structure,
-bench, antenna, placement, coverage, equiv, crossings, grid), but the run
-takes about 1.8 hours, most of it in DRC, and the session ends before that.
-KF1 was in round 3, with rounds 4 to 7, the finish and its sign-off still to
-run (about seven hours and 1.8 hours).
+run`` started then. By 18:27, 24 of its groups had passed, among them
+slack (57 of 57 items), clocks, gatesim and LVS (12 of 12), and none had
+failed, but DRC takes most of the run's 1.8 hours and the session ends
+before it. KF1 was in round 4, with rounds 4 to 7, the finish and its
+sign-off still to run (about six hours and 1.8 hours).
 
 Both runs stop at the session's end. The clone and its build folder are
 left under /var/cache. If they are still there, the next session runs the

@@ -514,7 +514,7 @@ changed, as their record says.
      - \-
    * - KF1
      - clean checkout of ac67e72, final revision, make signoff at 8 threads
-     - ECO round 3, stopped by the session's end
+     - ECO round 4, stopped by the session's end
      - \-
      - \-
      - \-

@@ -116,7 +116,7 @@ checkout, and the own checks above miss. Runs K1 and KF1
 (runs/09_clean_checkout.rst) started `make signoff` for each revision from
 a clean checkout of ac67e72. K1's flow rebuilt the base's final database and GDS
 byte for byte as F5's, which S5 signed off, and KF1 repeated FF7's stages
-byte for byte through ECO round 2. K1's sign-off step and the rest of KF1
+byte for byte through ECO round 3. K1's sign-off step and the rest of KF1
 had not finished when this was written.
 
 Figures of the first outline (run S2) are in runs/06_first_full_pass.rst.
