@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 YOSYS := yosys -q -l
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco finish gds views check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts skew grt route eco finish gds views check check-bad ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -31,6 +31,7 @@ scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+skew: $(BUILD)/skew.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco$(ECO_ROUNDS).odb
@@ -84,8 +85,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
 	@cat $(BUILD)/reports/cts_summary.txt
 
-$(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
-	$(call inputs,$(BUILD)/cts.odb $(SDC) flow/config.tcl flow/grt.tcl)
+$(BUILD)/skew.inputs: $(BUILD)/cts.odb FORCE
+	$(call inputs,$(BUILD)/cts.odb $(SDC) flow/config.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/skew.tcl)
+$(BUILD)/skew.odb: $(BUILD)/skew.inputs
+	$(OPENROAD) flow/skew.tcl 2>&1 | tee $(BUILD)/logs/skew.log > /dev/null
+	@cat $(BUILD)/reports/skew_summary.txt
+
+$(BUILD)/grt.inputs: $(BUILD)/skew.odb FORCE
+	$(call inputs,$(BUILD)/skew.odb $(SDC) flow/config.tcl flow/grt.tcl)
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log > /dev/null
 	@cat $(BUILD)/reports/grt_summary.txt

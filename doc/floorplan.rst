@@ -265,7 +265,15 @@ by ``flow/clock_trunk.tcl`` from the placed macros:
   channels (to x = 1,993.5 um), and the east strip of the peak engine.
 
 So each merge channel with its bank pair is one region, and so is each
-quarter of the east strip. Regions hold 230 to 1,270 sinks. The lines
+quarter of the east strip. Regions hold 230 to 1,270 sinks. A macro can
+still split a region: a staging SRAM spans the whole west zone, so regions
+10 and 20 have registers both above and below it. A region's registers are
+therefore split by the side of a macro they lie on, wherever their centre
+falls on the macro or at least a sixth of them lie on each of two opposite
+sides, and each part gets a tap of its own (tap 10s1, for example). The
+part's taps hang on the region's branch. In both revisions this splits
+regions 10, 20, 02 and 32, where registers sit above and below a staging
+SRAM or beyond the end of the bank column. The lines
 between regions cut through logic, so short paths between neighbouring
 registers can cross from one tap to another. Their hold is repaired at the
 fast corner like any other path.
@@ -303,7 +311,8 @@ buffers are placed by script at computed points:
      - at its node
      - up to 900 um to its tap
    * - tap
-     - centre of the region's sinks
+     - centre of the region's (or part's) sinks, moved off any macro to its
+       nearest free side
      - the region's tree
 
 Every tap is six buffers from the pin. The west zone's branches are three
@@ -326,9 +335,13 @@ Clock gates
 ~~~~~~~~~~~
 
 Every clock gate is copied once for each region its registers sit in, and
-each copy takes the original's enable and its test enable on scan_en. The
-copy stands at the centre of the registers it drives in that region, so no
-gated net leaves its region and a gate's tree is at most a region wide.
+once more for each further part where a macro splits them (as for the
+taps). Each copy takes the original's enable and its test enable on
+scan_en. The copy stands at the centre of the registers it drives in that
+region or part, so no gated net leaves its region and a gate's tree is at
+most a region wide. In the final revision's first form the staging
+settings gate's copy in region 20 drove registers on both sides of the
+lower staging SRAM, and its net alone cost 0.727 ns (runs/11).
 The copies are not sinks of their tap's tree. The branch that drives a tap
 also drives one feed buffer for every seven gates of the region, at their
 centre, and each gate hangs on a feed. So a gated register doesn't wait for
@@ -357,17 +370,59 @@ Balance
 
 The tree builder also balances the taps against each other, with its own
 delay buffers on the trunk (up to seven, 1.05 ns, in runs/11). They are
-taken out again. Then ``flow/clock_balance.tcl`` reads every tap's register
-tree and every gate's tree, SRAM clock pins included, on estimated wires at
-the slow corner, and puts sg13g2_buf_16 stages (0.095 to 0.134 ns each, with
-the input slew) right after the tap buffer, or ahead of the gate's clock
-pin, wherever the middle arrival is early, in two passes. A trim is a lightly
-loaded buffer and scales over the corners a little differently from a
-wire-loaded trunk stage (fast over slow is 0.51 to 0.54 against 0.58), so
-five trims drift about 0.03 ns against the trunk at the fast corner. The
-judging reads skew at all three corners after global route, where the
-branches that run round macros come out later than the tree stage's
-estimate sees (runs/11).
+taken out again. The tree is then balanced twice, first on estimated wires
+in the tree stage and then on the global routes in a stage of its own
+(``flow/skew.tcl``), because the branches that run round macros come out
+later than the placement estimate sees. On the global routes the taps of the
+first form spread over 0.28 ns after being trimmed to one arrival in the tree
+stage.
+
+Taps and gates come first. ``flow/clock_balance.tcl`` reads every tap's
+register tree and every gate's tree, SRAM clock pins included, at the slow
+corner, and lines them up by their late arrival (the 95th percentile of
+their sinks). Where that is early, sg13g2_buf_16 stages (0.095 to 0.134 ns
+each, with the input slew) go right after the tap buffer or ahead of the
+gate's clock pin, and where it is late such stages come out again. The
+target leaves out the latest tenth of the sinks, so that a gate with a
+heavy net does not pull the whole block later.
+
+Leaves come second. Below a tap, the sinks of one leaf net arrive within
+30 ps of each other, but the leaves of one region spread over 0.2 to 0.35 ns,
+because the builder balances on its own estimates. ``flow/clock_leaves.tcl``
+first gives the sinks that a tree net drives beside its buffers an
+sg13g2_buf_4 of their own (at most 8 within 150 um), since they arrive a
+stage early with no driver of their own to pad. It then reads the mean
+arrival of every leaf net (a net that drives sinks only) on the global
+routes. The target is the latest hundredth of the leaves on the first pass.
+A leaf that is early by more than 0.6 of a pad gets pads ahead of its
+driver, a late one loses pads, and a late leaf on sg13g2_buf_4 gets
+sg13g2_buf_8 (0.06 ns faster). The pad is sized for the driver it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf driver
+     - pad
+     - delay at the slow corner (ns)
+   * - sg13g2_buf_4, clock gate
+     - sg13g2_buf_1
+     - 0.13 to 0.14
+   * - sg13g2_buf_8
+     - sg13g2_buf_2
+     - 0.17
+   * - sg13g2_buf_16
+     - sg13g2_buf_4
+     - 0.19
+
+An sg13g2_buf_1 ahead of sg13g2_buf_16 gave 0.22 ns and slowed the driver
+by 0.1 ns more with its slew, so such leaves swung from one side of the
+target to the other. Each of the three passes is legalized
+with every other cell locked and routed again. Leaf pads and trims are
+lightly loaded buffers, and they scale over the corners a little
+differently from a wire-loaded trunk stage (fast over slow is 0.51 to 0.54
+against 0.58), so five trims drift about 0.03 ns against the trunk at the
+fast corner. The judging reads skew at all three corners after global
+route.
 
 Scan shift uses the same tree with every gate copy enabled by scan_en. Its
 paths from one register's output to the next one's scan input cross regions
@@ -413,8 +468,10 @@ The farthest region is a corner of the east strip. At the slow corner:
 
 The wide end of the range stacks the pessimistic end of every row. The skew
 budget is 0.05 ns between taps after trimming, 0.30 ns inside a region's
-tree with its gate trees, and 0.05 ns for the SRAM leaves, so 0.40 ns at the
-slow corner. The derate of 5% that sign-off applies to the clock paths is in
+tree with its gate trees before the leaves are trimmed, and 0.05 ns for the
+SRAM leaves, so 0.40 ns at the slow corner. Trimming the leaves takes the
+second part down to about 0.15 ns, which is set by the pads' size and the
+latest hundredth of the leaves, which is left as it is. The derate of 5% that sign-off applies to the clock paths is in
 the timing checks and not in this budget. The estimates that judge this
 budget are correlated with the extraction in runs/10.
 

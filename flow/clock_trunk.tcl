@@ -3,8 +3,9 @@
 # The die is cut into sixteen clock regions: four bands, one per bank pair,
 # split where two pairs meet back to back, times four zones from west to
 # east (staging and coefficient SRAMs, lanes and gain, bank column, east
-# strip). Every clock gate gets one copy per region its registers sit in,
-# and every clk_core sink of a region hangs on that region's tap net. The
+# strip). Every clock gate gets one copy per region its registers sit in
+# (per part, where a macro splits the region), and every clk_core sink of a
+# region hangs on a tap net of that region. The
 # trunk from the clk_core pin to the taps is built here with sg13g2_buf_16
 # at computed places, and the tree builder then builds one tree per tap and
 # one per clock gate, which the trunk feeds directly.
@@ -65,6 +66,116 @@ proc pin_region {iterm} {
   return [clock_region $x $y]
 }
 
+# Macro outlines with their halo, and the core
+set macro_boxes {}
+set halo [expr {int($macro_halo * $micron)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc covering_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# A point on a macro moves to the nearest free place beside it. The
+# legalizer would otherwise put the cell on whichever side had room, which
+# for a staging SRAM can be 120 um from its loads.
+proc clear_of_macros {x y} {
+  set box [covering_macro $x $y]
+  if {![llength $box]} {
+    return [list $x $y]
+  }
+  lassign $box left bottom right top
+  lassign $::core_box core_left core_bottom core_right core_top
+  set margin 4000
+  set best [list $x $y]
+  set best_distance -1
+  foreach point [list [list [expr {$left - $margin}] $y] [list [expr {$right + $margin}] $y] \
+      [list $x [expr {$bottom - $margin}]] [list $x [expr {$top + $margin}]]] {
+    lassign $point point_x point_y
+    if {$point_x < $core_left || $point_x > $core_right || $point_y < $core_bottom || $point_y > $core_top} continue
+    if {[llength [covering_macro $point_x $point_y]]} continue
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc part_name {region part} {
+  if {$part == 0} {
+    return $region
+  }
+  return ${region}s$part
+}
+
+# Pins split by the side of a macro they lie on, where their centre falls
+# on it or where at least a sixth of them lie on each of two opposite
+# sides, until no group is split so. A staging SRAM spans its whole zone,
+# so a region's registers can sit above and below it.
+proc macro_sides {box iterms} {
+  lassign $box left bottom right top
+  set sides {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set outside [list [expr {$left - $x}] [expr {$x - $right}] [expr {$bottom - $y}] [expr {$y - $top}]]
+    set side [lsearch -exact $outside [tcl::mathfunc::max {*}$outside]]
+    dict lappend sides $side $iterm
+  }
+  return $sides
+}
+
+proc splitting_macro {iterms} {
+  set box [covering_macro {*}[pin_centre $iterms]]
+  if {[llength $box]} {
+    return $box
+  }
+  set share [expr {[llength $iterms] / 6.0}]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set counts {0 0 0 0}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {$x > $left && $x < $right} {
+        lset counts [expr {$y < $bottom ? 2 : 3}] [expr {[lindex $counts [expr {$y < $bottom ? 2 : 3}]] + 1}]
+      } elseif {$y > $bottom && $y < $top} {
+        lset counts [expr {$x < $left ? 0 : 1}] [expr {[lindex $counts [expr {$x < $left ? 0 : 1}]] + 1}]
+      }
+    }
+    lassign $counts west east south north
+    if {($west >= $share && $east >= $share) || ($south >= $share && $north >= $share)} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc macro_clusters {iterms} {
+  set box [splitting_macro $iterms]
+  if {![llength $box]} {
+    return [list $iterms]
+  }
+  set clusters {}
+  dict for {side members} [macro_sides $box $iterms] {
+    lappend clusters {*}[macro_clusters $members]
+  }
+  return [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $clusters]
+}
+
 # Sinks on the clk_core pin's net
 # Registers and clock gates only: the SRAM clocks are off the net here, and
 # a buffer on it would mean the net was not taken from placement.
@@ -85,30 +196,38 @@ foreach iterm [$clock_net getITerms] {
 
 # Clock gates cloned by region
 # Each copy takes the original's enable and test enable, and sits at the
-# centre of the registers it drives in its region. The original keeps the
-# region with the most registers.
+# centre of the registers it drives in its region, or in one part of it
+# where a macro splits the region. The original keeps the largest group.
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set groups {}
+  set by_region {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    dict lappend groups [pin_region $iterm] $iterm
+    dict lappend by_region [pin_region $iterm] $iterm
+  }
+  set groups {}
+  dict for {region members} $by_region {
+    set part 0
+    foreach cluster [macro_clusters $members] {
+      lappend groups [part_name $region $part] $cluster
+      incr part
+    }
   }
   set order [lsort -decreasing -integer -stride 2 -index 1 \
-    [concat {*}[lmap {region members} $groups {list $region [llength $members]}]]]
+    [concat {*}[lmap {group members} $groups {list $group [llength $members]}]]]
   set first 1
-  foreach {region count} $order {
-    set members [dict get $groups $region]
+  foreach {group count} $order {
+    set members [dict get $groups $group]
     if {$first} {
       set copy $gate
       set first 0
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$region"]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$group"]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set copy_net [odb::dbNet_create $block "[$gated_net getName]_r$region"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_r$group"]
       $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
       foreach iterm $members {
@@ -117,23 +236,18 @@ foreach gate $gates {
       }
       incr clones
     }
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+    lassign [clear_of_macros {*}[pin_centre $members]] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
   }
 }
 puts "clock_trunk: [llength $gates] clock gates, $clones copies added"
 
 # Regions and their taps
-# A tap stands at the centre of its region's registers. The region's clock
-# gates are kept apart: they are fed from the trunk directly (below), so
-# that a gate and its tree don't wait for the registers' tree above them.
+# A tap stands at the centre of its region's registers, and a region that a
+# macro splits gets one tap for each part. The region's clock gates are kept
+# apart: they are fed from the trunk directly (below), so that a gate and
+# its tree don't wait for the registers' tree above them.
 set regions {}
 set region_gates {}
 foreach iterm [$clock_net getITerms] {
@@ -145,16 +259,15 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 set taps {}
+set tap_sinks {}
 foreach region [lsort [dict keys $regions]] {
-  set x 0
-  set y 0
-  set members [dict get $regions $region]
-  foreach iterm $members {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+  set part 0
+  foreach cluster [macro_clusters [dict get $regions $region]] {
+    set tap [part_name $region $part]
+    dict set taps $region $tap [clear_of_macros {*}[pin_centre $cluster]]
+    dict set tap_sinks $tap $cluster
+    incr part
   }
-  dict set taps $region [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 foreach region [dict keys $region_gates] {
   if {![dict exists $taps $region]} {
@@ -163,12 +276,13 @@ foreach region [dict keys $region_gates] {
 }
 
 proc trunk_buffer {name x y input} {
+  lassign [clear_of_macros [expr {int($x)}] [expr {int($y)}]] x y
   set inst [odb::dbInst_create $::block $::trunk_master $name]
   set net [odb::dbNet_create $::block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $net
 }
@@ -177,16 +291,18 @@ proc trunk_buffer {name x y input} {
 # One spine along the pin's height: the root at the pin, a node at the
 # centre of the west zone, one at the column's west mouth and one just east
 # of the column, which the spine crosses where two bank pairs meet. Each
-# tap is fed by a branch buffer at its spine node. Taps nearer the pin get
-# padding buffers halfway along their branch, so that every tap is the same
-# number of stages from the pin.
+# region is fed by a branch buffer at its spine node. Regions nearer the pin
+# get padding buffers halfway along their branch, so that every tap is the
+# same number of stages from the pin.
 set root_net [trunk_buffer clktrunk_root [expr {$port_x + 10 * $micron}] $port_y $clock_net]
 set zone_x {}
 for {set zone 0} {$zone < 4} {incr zone} {
   set xs {}
-  dict for {region point} $taps {
+  dict for {region parts} $taps {
     if {[string index $region 1] == $zone} {
-      lappend xs [lindex $point 0]
+      dict for {tap point} $parts {
+        lappend xs [lindex $point 0]
+      }
     }
   }
   dict set zone_x $zone [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -197,11 +313,11 @@ set east_net [trunk_buffer clktrunk_east [expr {$column_right + 15 * $micron}] $
 set mouth_north [trunk_buffer clktrunk_mouth_north [expr {$column_left - 15 * $micron}] [expr {$port_y + 20 * $micron}] $mouth_net]
 set mouth_south [trunk_buffer clktrunk_mouth_south [expr {$column_left - 15 * $micron}] [expr {$port_y - 20 * $micron}] $mouth_net]
 
-# Buffers from the pin to a tap's branch buffer, and the node feeding it
+# Buffers from the pin to a region's branch buffer, and the node feeding it
 set node_of {}
-dict for {region point} $taps {
-  lassign [split $region ""] band zone
-  switch $zone {
+dict for {region parts} $taps {
+  set band [string index $region 0]
+  switch [string index $region 1] {
     0 { dict set node_of $region [list $west_net [dict get $zone_x 0] 2] }
     3 { dict set node_of $region [list $east_net [expr {$column_right + 15 * $micron}] 4] }
     default {
@@ -212,22 +328,32 @@ dict for {region point} $taps {
 }
 set deepest [tcl::mathfunc::max {*}[lmap {region node} $node_of {lindex $node 2}]]
 set tap_nets {}
-dict for {region point} $taps {
-  lassign $point tap_x tap_y
+dict for {region parts} $taps {
+  set region_sinks {}
+  dict for {tap point} $parts {
+    lappend region_sinks {*}[dict get $tap_sinks $tap]
+  }
+  lassign [pin_centre $region_sinks] centre_x centre_y
   lassign [dict get $node_of $region] net node_x stages
   set net [trunk_buffer clktrunk_branch_r$region $node_x $port_y $net]
   for {set pad 0} {$pad < $deepest - $stages} {incr pad} {
     set share [expr {($pad + 1.0) / ($deepest - $stages + 1)}]
     set net [trunk_buffer clktrunk_pad${pad}_r$region \
-      [expr {$node_x + ($tap_x - $node_x) * $share}] [expr {$port_y + ($tap_y - $port_y) * $share}] $net]
+      [expr {$node_x + ($centre_x - $node_x) * $share}] [expr {$port_y + ($centre_y - $port_y) * $share}] $net]
   }
   set feed_from $net
-  set net [trunk_buffer clktrunk_tap_r$region $tap_x $tap_y $net]
-  foreach iterm [dict get $regions $region] {
-    $iterm disconnect
-    $iterm connect $net
+  dict for {tap point} $parts {
+    lassign $point tap_x tap_y
+    set tap_net [trunk_buffer clktrunk_tap_r$tap $tap_x $tap_y $feed_from]
+    foreach iterm [dict get $tap_sinks $tap] {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts [format "clock_trunk: region %s, tap %s, %5d registers at (%.1f, %.1f) um, %d padding buffers" \
+      $region $tap [llength [dict get $tap_sinks $tap]] [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] \
+      [expr {$deepest - $stages}]]
   }
-  lappend tap_nets [$net getName]
 
   # Gate feeds: one buffer for every seven gates of the region, in order
   # from west to east, at their centre
@@ -239,26 +365,17 @@ dict for {region point} $taps {
   set feeds 0
   for {set first 0} {$first < [llength $gates]} {incr first 7} {
     set group [lrange $gates $first [expr {$first + 6}]]
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set feed [trunk_buffer clktrunk_feed${feeds}_r$region [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] $feed_from]
+    set feed [trunk_buffer clktrunk_feed${feeds}_r$region {*}[pin_centre $group] $feed_from]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $feed
     }
     incr feeds
   }
-  if {$feeds > 7} {
-    error "clock_trunk: region $region needs $feeds gate feeds, over the fanout limit"
+  if {$feeds + [dict size $parts] > 8} {
+    error "clock_trunk: region $region needs $feeds gate feeds and [dict size $parts] taps, over the fanout limit"
   }
-  puts [format "clock_trunk: region %s, %5d registers, tap at (%.1f, %.1f) um, %d padding buffers, %d gates on %d feeds" \
-    $region [llength [dict get $regions $region]] [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] \
-    [expr {$deepest - $stages}] [llength $gates] $feeds]
+  puts "clock_trunk: region $region, [llength $gates] gates on $feeds feeds"
 }
 
 set trunk_nets [list $clock_net]

@@ -345,6 +345,19 @@ proc set_corner_rc {} {
   }
 }
 
+# Global-route layer adjustments
+# Metal2 and Metal4 are the only vertical layers, and the peak engine's strip
+# needs most of both. With 0.65 on Metal2 the router sent nets from the strip
+# round the bank column (a 341 um net took 2.7 mm of guides) and the slow
+# corner lost 4.8 ns. 0.25 on Metal2 and Metal3 and 0.1 above left 1.5 ns of
+# that, on shorter paths that repair can mend.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
 # Clock nets over the fanout limit or spread apart
 # The tree builder gives a gated clock with 16 sinks a single buffer, and a
 # small gated clock whose sinks lie at both ends of the die a single leaf net
@@ -363,6 +376,18 @@ proc clock_net_driver {net} {
     }
   }
   return NULL
+}
+
+# Centre of a set of pins
+proc pin_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 proc clock_sink_groups {loads} {

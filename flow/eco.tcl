@@ -365,10 +365,7 @@ foreach inst [$block getInsts] {
 # Guides for every net
 # The router keeps the wires that are left and routes the rest along the new
 # guides.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_layer_adjustments
 global_route -congestion_iterations 50
 
 # Route

@@ -1,7 +1,7 @@
 # Global route, congestion and timing on the routed estimate
 source flow/config.tcl
 read_corners
-read_db $build/cts.odb
+read_db $build/skew.odb
 set ::clock_tree_built 1
 read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
 set_corner_rc
@@ -9,20 +9,14 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Layer adjustments
-# Metal2 and Metal4 are the only vertical layers, and the peak engine's strip
-# needs most of both. With 0.65 on Metal2 the router sent nets from the strip
-# round the bank column (a 341 um net took 2.7 mm of guides) and the slow
-# corner lost 4.8 ns. 0.25 on Metal2 and Metal3 and 0.1 above left 1.5 ns of
-# that, on shorter paths that repair can mend.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_layer_adjustments
 
 # First route and repair
 # Setup and hold are repaired on the global routes' parasitics, and the
-# moved and added cells are legalized. The tree stays in place.
+# moved and added cells are legalized. The tree stays in place. Setup is
+# repaired with 0.25 ns to spare, because legalizing and routing again cost
+# 0.3 ns on the base: repair with 0.05 ns reached +0.006 ns and the second
+# route read -0.306 ns.
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 tee -file $reports/grt_repair.txt {report_worst_slack -max -digits 3}
@@ -34,7 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
 
 # Hold repair with scan_en free, so that shift paths are repaired too
 unset_case_analysis [get_ports scan_en]

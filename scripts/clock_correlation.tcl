@@ -73,9 +73,7 @@ switch $mode {
     set_estimate_rc "" $scale
     # As flow/grt.tcl routes
     set_routing_layers -signal $signal_layers -clock $signal_layers
-    foreach {layer adjustment} {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
+    set_layer_adjustments
     global_route -congestion_iterations 50 -allow_congestion
     estimate_parasitics -global_routing
     set parasitics "estimated from global routes"
