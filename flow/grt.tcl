@@ -52,6 +52,33 @@ foreach inst [$block getInsts] {
 tee -file $reports/grt_route.txt [list global_route -congestion_iterations 50 \
   -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
 
+# Second repair on the new routes
+# Legalizing and routing again cost the final revision 0.3 ns on a few long
+# nets, where a repair buffer (sg13g2_buf_1) came to drive 0.15 pF. They are
+# repaired once more, and only the nets that change are routed again.
+estimate_parasitics -global_routing
+tee -file $reports/grt_repair.txt -append {report_worst_slack -max -digits 3}
+tee -file $reports/grt_repair.txt -append {report_worst_slack -min -digits 3}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clktrunk)} [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05 -verbose
+set_dont_use $dont_use_cells
+read_constraints constraints/rgs_func.sdc constraints/rgs_scan.sdc
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Overflow and use per layer
 set overflow -1
 set file [open $reports/grt_route.txt]

@@ -692,6 +692,36 @@ changed, as their record says.
      - \-
      - 1,712,342
      - 55.5%
+   * - E
+     - experiment: skew stage (taps, gates and leaves trimmed on the global routes), regions split at macros, H1's placement, base
+     - global route (estimated)
+     - +0.046
+     - 0.000
+     - -0.035
+     - 0
+     - \-
+     - 1,598,980
+     - 51.8%
+   * - E
+     - the same, final revision
+     - global route (estimated)
+     - -0.311
+     - -1.306
+     - +0.033
+     - 0
+     - \-
+     - 1,742,091
+     - 56.4%
+   * - F
+     - experiment: E's skew stage with a second repair in global route, final revision
+     - global route (estimated)
+     - -0.062
+     - -0.143
+     - +0.051
+     - 0
+     - \-
+     - 1,742,533
+     - 56.5%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -713,5 +743,6 @@ the clean-checkout runs K1, KF1, RLK1 and RLKF1 (release 1.0) in
 is in ``10_clock_correlation.rst``. The clock structure trials T6 to T9,
 on release 1.0's placements, and the merge placement M are in
 ``11_clock_structure.rst``. All of them ran in scratch builds. H1 is the
-committed flow run to global route in the build folders. The hold column of
+committed flow run to global route in the build folders. Trials A to F of
+the skew stage are in ``12_clock_skew_stage.rst``. The hold column of
 these rows is the fast corner's.

@@ -44,16 +44,22 @@ Since release 1.0 the flow has changed, and the tables below still describe
 release 1.0, not the head of main. The estimates now use layer values fitted
 to the kit's extraction (runs/10_clock_correlation.rst), and the tree stage
 builds the clock structure of Floorplan, Clocking: a buffered trunk to one
-tap per clock region, clock-gate copies per region, SRAM clock leaves and tap
-trims. That structure has been judged at global route in scratch builds on release
-1.0's placements (runs/11_clock_structure.rst). Its best form, T8, reads the
-base at 2.671 ns latest and 0.528 / 0.310 / 0.270 ns skew (slow / typical /
-fast) and the final revision at 3.051 ns and 0.705 / 0.484 / 0.383 ns, against
-release 1.0's 2.728 ns and 0.762 / 0.532 / 0.440 ns, and 3.203 ns and
-0.915 / 0.650 / 0.475 ns, on the same estimates. Neither revision meets the
-clock targets there yet, and no layout of the new structure has been routed
-or signed off, so neither revision at the head of main has been built
-through sign-off.
+tap per clock region (or part of a region that a macro splits), clock-gate
+copies per region, SRAM clock leaves and tap trims. A stage of its own then
+trims the taps, gates and every leaf net on the global routes
+(runs/12_clock_skew_stage.rst). At global route, on the calibrated estimates
+and over all clk_core sinks with the SRAM clock pins, trial E reads:
+
+| revision | latest, slow (ns) | skew slow / typical / fast (ns) | setup WNS (ns) | fast hold WNS (ns) | overflow |
+|---|---|---|---|---|---|
+| base, E | 2.448 | 0.194 / 0.160 / 0.140 | +0.046 | -0.035 | 0 |
+| final revision, E | 2.772 | 0.228 / 0.185 / 0.165 | -0.311 | +0.033 | 0 |
+| final revision, F (second repair in global route) | not read | not read | -0.062 | +0.051 | 0 |
+| base, release 1.0 read the same way | 2.728 | 0.762 / 0.532 / 0.440 | -0.179 | -0.018 | 0 |
+| final revision, release 1.0 read the same way | 3.203 | 0.915 / 0.650 / 0.475 | -0.542 | -0.011 | 0 |
+
+No layout of the new structure has been signed off, so neither revision at
+the head of main has been built through sign-off.
 
 Release 1.0 is not fully signed off against the project's own targets. The
 own checks miss on both revisions, each listed in `signoff/pending` with its
@@ -191,7 +197,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through placement, the floorplan and scan check, the bad inputs of the floorplan, TopMetal2 and GDS checks, and `signoff run --early` on the placed database |
 | `make signoff` | both revisions from a clean checkout to GDS, `signoff run` on signoff/rgs.toml and signoff/rgs_final.toml, and the project's own checks on each with their bad inputs (scripts/signoff.sh; `REVISIONS=base` or `REVISIONS=final` runs one alone) |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
-| `make cts`, `make grt` | clock tree with timing and hold repair, then global route with repair and antenna diodes |
+| `make cts`, `make skew`, `make grt` | clock tree with timing and hold repair, clock skew trimmed on the global routes, then global route with repair and antenna diodes |
 | `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO rounds on extracted parasitics (four for the base; `make final` runs seven for the final revision) |
 | `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
 | `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank, a merge cell north of its banks and a utilization outside 52% +/- 1) |
