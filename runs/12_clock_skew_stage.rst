@@ -184,6 +184,13 @@ again), since the scripts that changed before the tree stage change no
 result there (procedures added to ``flow/config.tcl`` and not called before
 the tree).
 
+The pictures ``runs/clock_tree_skew_base.png`` (E) and
+``runs/clock_tree_skew_final.png`` (F) are drawn by ``scripts/clock_dump.tcl``
+and ``scripts/clock_picture.py`` from the global-route databases: macros in
+grey, the trunk and trims as lines from driver to load, taps red, gate
+copies green, SRAM clock leaves orange. The split taps stand on either side
+of the staging SRAMs.
+
 Not run or not read
 -------------------
 
