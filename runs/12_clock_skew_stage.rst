@@ -142,8 +142,8 @@ runs/11's reading of the flow before this stage.
      - 56.4%
    * - F
      - final
-     - not read
-     - not read
+     - 2.775
+     - 0.264 / not read / not read
      - -0.062 / -0.143
      - +0.051
      - 0
@@ -170,7 +170,8 @@ stop with EST-0104::
     slow  setup WNS  -0.062 ns  TNS    -0.143 ns
     fast  hold  WNS   0.051 ns  TNS     0.000 ns
 
-F changes no clock cell, and its clock was not read at global route. The
+F changes no clock cell. Its clock was read at the slow corner only
+(2.511 to 2.775 ns, against E's 2.543 to 2.772 ns). The
 incremental route writes no congestion report, so the overflow of 0 is the
 full second route's.
 
@@ -191,11 +192,61 @@ grey, the trunk and trims as lines from driver to load, taps red, gate
 copies green, SRAM clock leaves orange. The split taps stand on either side
 of the staging SRAMs.
 
+Routed base
+-----------
+
+The base's E was routed with ``make route`` at eight threads beside the
+final revision's route, in 3 h 9 min: no router violation, and four antenna
+rounds left no net over the ratio::
+
+    router violations 0
+    antenna rounds 4, nets still over the ratio 0
+
+Extracted by ``flow/extract.tcl`` and read by ``scripts/clock_correlation.tcl``
+from the SPEF of each corner, against the global-route estimate of the same
+tree (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - global route, earliest to latest (skew)
+     - routed and extracted, earliest to latest (skew)
+   * - slow
+     - 2.254 to 2.448 (0.194)
+     - 2.101 to 2.395 (0.294)
+   * - typical
+     - 1.419 to 1.579 (0.160)
+     - 1.354 to 1.569 (0.215)
+   * - fast
+     - 0.960 to 1.100 (0.140)
+     - 0.923 to 1.097 (0.174)
+
+So the routed base meets the specification's clock limits with room
+(2.395 ns against 3.0 ns, 0.294 ns against 0.6 ns) before any ECO round, but
+the estimate no longer predicts the routed skew within 50 ps. Every sink
+arrives earlier once routed, by 0.113 ns on average and by 0.017 to
+0.201 ns, and the earliest routed sinks are the staging settings gate's
+tree in region 02 (2.101 ns routed against 2.275 ns estimated). The latest
+sink is 53 ps earlier than estimated. The fitted values of runs/10 came from
+release 1.0's clock nets. The skew stage's many short pad and leaf nets may
+route shorter than their global routes, but this was not measured per net.
+
+The first ECO round's own reading of the extracted layout (before repair)::
+
+    slow  setup WNS   0.032 ns  TNS     0.000 ns
+    slow  hold  WNS  -0.039 ns  TNS    -0.039 ns
+    fast  hold  WNS  -0.026 ns  TNS    -0.026 ns
+
 Not run or not read
 -------------------
 
-- No layout of the new structure is routed yet, so the 50 ps correlation of
-  runs/10 is not shown for it.
+- The routed correlation holds for the latest sink (53 ps) but not for skew
+  (0.100 ns more routed than estimated at the slow corner); the leaf trims
+  are set on an estimate that reads the gate trees' leaves about 0.17 ns
+  late.
+- The base's ECO rounds, sign-off and views on the new structure were not
+  finished in this run.
 - Hold after the leaf pads is repaired in the global-route stage only; the
   skew stage's own figures are read before any repair.
 - Typical and fast skew are read but not trimmed; the pads are sized at the
