@@ -238,6 +238,36 @@ The first ECO round's own reading of the extracted layout (before repair)::
     slow  hold  WNS  -0.039 ns  TNS    -0.039 ns
     fast  hold  WNS  -0.026 ns  TNS    -0.026 ns
 
+Routed final revision
+---------------------
+
+The final revision's F was routed at seven threads beside the base, in
+3 h 8 min, with no router violation and two antenna rounds. Extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - global route, earliest to latest (skew)
+     - routed and extracted, earliest to latest (skew)
+   * - slow
+     - 2.511 to 2.775 (0.264)
+     - 2.419 to 2.677 (0.258)
+   * - typical
+     - not read
+     - 1.556 to 1.756 (0.201)
+   * - fast
+     - not read
+     - 1.054 to 1.247 (0.193)
+
+Its insertion is 0.323 ns under the limit and its skew 0.342 ns under, where
+release 1.0's final revision missed both (3.241 ns and 1.113 ns). Here the
+estimate's skew is within 6 ps of the routed one, but its latest sink is
+98 ps late. The first ECO round's reading before repair::
+
+    slow  setup WNS  -0.251 ns  TNS    -0.894 ns
+    fast  hold  WNS   0.047 ns  TNS     0.000 ns
+
 Not run or not read
 -------------------
 
@@ -245,8 +275,10 @@ Not run or not read
   (0.100 ns more routed than estimated at the slow corner); the leaf trims
   are set on an estimate that reads the gate trees' leaves about 0.17 ns
   late.
-- The base's ECO rounds, sign-off and views on the new structure were not
-  finished in this run.
+- The ECO rounds, sign-off and views of either revision on the new
+  structure were not finished. The first ECO round of each was started on
+  the routed layouts and had not ended when this record was written.
+- Merge cells outside their channels were not counted on these layouts.
 - Hold after the leaf pads is repaired in the global-route stage only; the
   skew stage's own figures are read before any repair.
 - Typical and fast skew are read but not trimmed; the pads are sized at the

@@ -56,12 +56,13 @@ and over all clk_core sinks with the SRAM clock pins, trial E reads:
 | final revision, E | 2.772 | 0.228 / 0.185 / 0.165 | -0.311 | +0.033 | 0 |
 | final revision, F (second repair in global route) | 2.775 | 0.264 slow (typical and fast not read) | -0.062 | +0.051 | 0 |
 | base, E routed and extracted, before ECO | 2.395 | 0.294 / 0.215 / 0.174 | +0.032 | -0.026 | router violations 0 |
+| final revision, F routed and extracted, before ECO | 2.677 | 0.258 / 0.201 / 0.193 | -0.251 | +0.047 | router violations 0 |
 | base, release 1.0 read the same way | 2.728 | 0.762 / 0.532 / 0.440 | -0.179 | -0.018 | 0 |
 | final revision, release 1.0 read the same way | 3.203 | 0.915 / 0.650 / 0.475 | -0.542 | -0.011 | 0 |
 
-The routed base meets the clock limits before any ECO round, but the
-global-route estimate reads its skew 0.100 ns low at the slow corner
-(runs/12). The base's E ran the global-route stage before its second repair
+Both routed layouts meet the clock limits before any ECO round. The
+global-route estimate reads the base's routed skew 0.100 ns low at the slow
+corner, and the final revision's latest sink 98 ps late (runs/12). The base's E ran the global-route stage before its second repair
 was added, so it is a trial of the skew stage and not the head's own
 result. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
