@@ -47,8 +47,10 @@ builds the clock structure of Floorplan, Clocking: a buffered trunk to one
 tap per clock region (or part of a region that a macro splits), clock-gate
 copies per region, SRAM clock leaves and tap trims. A stage of its own then
 trims the taps, gates and every leaf net on the global routes
-(runs/12_clock_skew_stage.rst). At global route, on the calibrated estimates
-and over all clk_core sinks with the SRAM clock pins, trial E reads:
+(runs/12_clock_skew_stage.rst). Over all clk_core sinks with the SRAM clock
+pins, at global route on the calibrated estimates and after routing on the
+extraction, the trials read as follows. E ran the scripts of f18f291 and F
+those of 16c706f.
 
 | revision | latest, slow (ns) | skew slow / typical / fast (ns) | setup WNS (ns) | fast hold WNS (ns) | overflow |
 |---|---|---|---|---|---|
