@@ -103,6 +103,30 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log > /dev/null
 	@cat $(BUILD)/reports/route_summary.txt
 
+# Clock window of the ECO rounds
+# Every round starts on a layout whose clk_core sinks are inside these limits
+# at each corner, and round 6 keeps its useful skew inside them. They leave
+# 0.1 ns of the specification's insertion and skew to sign-off.
+ECO_INSERTION_MAX ?= 2.9
+ECO_SKEW_MAX ?= 0.5
+export RGS_ECO_INSERTION_MAX := $(ECO_INSERTION_MAX)
+export RGS_ECO_SKEW_MAX := $(ECO_SKEW_MAX)
+
+# Clock window check on an extracted stage, one session per corner
+# The three sessions run side by side, each with a kit folder of its own,
+# because every session writes the kit's run-time copies again.
+define clock_window
+	@checks=""; for corner in slow typ fast; do \
+	  RGS_BUILD=$(BUILD)/clock_window/$$corner \
+	  RGS_CHECK_DB=$(BUILD)/$(1).odb RGS_CHECK_SPEF=$(BUILD)/$(1).spef RGS_CHECK_CORNER=$$corner \
+	    RGS_INSERTION_MAX=$(ECO_INSERTION_MAX) RGS_SKEW_MAX=$(ECO_SKEW_MAX) \
+	    $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/logs/clock_window_$(1)_$$corner.log 2>&1 & \
+	  checks="$$checks $$!"; \
+	done; failed=0; for check in $$checks; do wait $$check || failed=1; done; \
+	grep -h -E '^(PASS|FAIL)  (insertion|skew)' $(BUILD)/logs/clock_window_$(1)_{slow,typ,fast}.log; \
+	if [[ $$failed != 0 ]]; then echo "clock window: $(1) is outside $(ECO_INSERTION_MAX) ns insertion or $(ECO_SKEW_MAX) ns skew"; exit 1; fi
+endef
+
 # ECO rounds (four for the base, seven for the final revision), each a stage
 # of its own on parasitics extracted from its
 # input in a session of its own, so that a run cut off in a round resumes
@@ -113,6 +137,7 @@ $(BUILD)/eco$(1).inputs: $(BUILD)/$(2).odb FORCE
 $(BUILD)/eco$(1).odb: $(BUILD)/eco$(1).inputs
 	RGS_EXTRACT_DB=$(BUILD)/$(2).odb RGS_EXTRACT_SPEF=$(BUILD)/$(2).spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$(2).log > /dev/null
+	$$(call clock_window,$(2))
 	RGS_ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco$(1).log > /dev/null
 	@cat $(BUILD)/reports/eco$(1)_summary.txt
 endef
@@ -129,6 +154,7 @@ $(BUILD)/finish.inputs: $(BUILD)/eco$(ECO_ROUNDS).odb FORCE
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	RGS_FINISH_INPUT=eco$(ECO_ROUNDS) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log > /dev/null
 	@cat $(BUILD)/reports/finish_summary.txt
+	$(call clock_window,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd tech_lef=$(BUILD)/kit/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/gds.log

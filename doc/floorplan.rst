@@ -478,6 +478,28 @@ budget are correlated with the extraction in runs/10.
 pclk enters on the north edge over the APB slave, and the tree builder
 builds its small tree from the pin.
 
+ECO rounds
+~~~~~~~~~~
+
+The timing ECO rounds on the routed database leave the tree's cells where
+they are, but they can still add cells to clock nets: the split of spread
+clock nets in every round, a buffer for each sink far from its driver from
+round 4 on, and the clock delay cells of round 6 (useful skew). To keep
+these inside the limits, every round starts with a clock window check.
+``scripts/check_clock.tcl`` runs on the round's input at the slow, typical
+and fast corners with an insertion of at most 2.9 ns and a skew of at most
+0.5 ns (``ECO_INSERTION_MAX`` and ``ECO_SKEW_MAX`` in the Makefile), and the
+finish stage makes the same check on the final database. This leaves 0.1 ns
+of each limit to sign-off's derates. A round that moves a sink outside the
+window therefore stops the flow at the next stage, with the failing corner
+in ``logs/clock_window_<stage>_<corner>.log``.
+
+Round 6 delays the clock pin of a capture register that is still short of
+setup. Its delay cell must keep that pin at or below the window's top at the
+slow corner, which is the lower of 2.9 ns and the earliest sink plus 0.5 ns.
+In release 1.0 the cap was the latest sink, which was already over 3.0 ns,
+so the delayed u_peak.field_sum[11] reached 3.071 ns.
+
 Scan
 ----
 

@@ -183,9 +183,12 @@ if {$::env(RGS_ECO_ROUND) < 4} {
   # under skew_margin gets a delay cell between its clock net and its clock
   # pin: the smallest of the ladder that covers the shortfall, or a smaller
   # one where the paths it launches, its hold at the fast corner or the
-  # latest clock arrival over all clk_core sinks (so that insertion and skew
-  # stay as they are) leave less room. The ladder's delays are Liberty's for
-  # a 5 fF load at 0.1 ns of input slew.
+  # clock window leave less room. The ladder's delays are Liberty's for a
+  # 5 fF load at 0.1 ns of input slew.
+  # Release 1.0's cap at the latest sink let u_peak.field_sum[11] reach
+  # 3.071 ns, because the latest sink was already over 3.0 ns. A delayed
+  # clock pin now stays under the window's insertion and under the earliest
+  # sink plus the window's skew, over the clock check's sinks.
   set skew_cells {}
   if {$::env(RGS_ECO_ROUND) == 6} {
     set skew_margin 0.10
@@ -195,14 +198,17 @@ if {$::env(RGS_ECO_ROUND) < 4} {
       sg13g2_dlygate4sd2_1 0.32 0.17
       sg13g2_dlygate4sd3_1 0.60 0.30
     }
-    set latest 0.0
+    set arrivals {}
     foreach pin [concat [all_registers -clock_pins -clock clk_core] [get_pins */A_CLK]] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
       set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival] && $arrival > $latest} {
-        set latest $arrival
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
       }
     }
-    puts [format "eco: latest clk_core arrival %.3f ns" $latest]
+    set arrivals [lsort -real $arrivals]
+    set window_top [expr {min($::env(RGS_ECO_INSERTION_MAX), [lindex $arrivals 0] + $::env(RGS_ECO_SKEW_MAX))}]
+    puts [format "eco: clk_core arrivals %.3f to %.3f ns, window top %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $window_top]
     set ends {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -slack_max $skew_margin] {
       set pin [$path_end pin]
@@ -236,18 +242,18 @@ if {$::env(RGS_ECO_ROUND) < 4} {
       set need [expr {$slack eq "slew" ? 0.0 : $skew_margin - $slack}]
       set chosen ""
       foreach {master slow_delay fast_delay} $ladder {
-        if {$slow_delay > $latest - 0.02 - $arrival || $slow_delay > $out - 0.3 || $fast_delay > $hold - 0.15} break
+        if {$arrival + $slow_delay > $window_top || $slow_delay > $out - 0.3 || $fast_delay > $hold - 0.15} break
         set chosen $master
         set chosen_delay $slow_delay
         if {$slow_delay >= $need} break
       }
       if {$chosen eq ""} {
-        puts [format "eco: %s is left: %.3f ns to the latest arrival, %.3f ns launched, %.3f ns hold at fast" $cell [expr {$latest - $arrival}] $out $hold]
+        puts [format "eco: %s is left: %.3f ns to the window top, %.3f ns launched, %.3f ns hold at fast" $cell [expr {$window_top - $arrival}] $out $hold]
         continue
       }
       dict set skew_cells [$db_inst getName] $chosen
-      puts [format "eco: %s, slack %s, gets %s (%.2f ns; %.3f ns to the latest arrival, %.3f ns launched, %.3f ns hold at fast)" \
-        $cell $slack $chosen $chosen_delay [expr {$latest - $arrival}] $out $hold]
+      puts [format "eco: %s, slack %s, gets %s (%.2f ns; %.3f ns to the window top, %.3f ns launched, %.3f ns hold at fast)" \
+        $cell $slack $chosen $chosen_delay [expr {$window_top - $arrival}] $out $hold]
     }
   }
 

@@ -206,7 +206,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | both revisions from a clean checkout to GDS, `signoff run` on signoff/rgs.toml and signoff/rgs_final.toml, and the project's own checks on each with their bad inputs (scripts/signoff.sh; `REVISIONS=base` or `REVISIONS=final` runs one alone) |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
 | `make cts`, `make skew`, `make grt` | clock tree with timing and hold repair, clock skew trimmed on the global routes, then global route with repair and antenna diodes |
-| `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO rounds on extracted parasitics (four for the base; `make final` runs seven for the final revision) |
+| `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO rounds on extracted parasitics (four for the base; `make final` runs seven for the final revision), each after a clock window check at three corners (Floorplan, ECO rounds) |
 | `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
 | `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank, a merge cell north of its banks and a utilization outside 52% +/- 1) |
 | `make formal`, `make formal-bad` | proof that the merge's forwarding window is never written, and the same proof failing on a window moved a cycle later |
