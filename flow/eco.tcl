@@ -187,8 +187,9 @@ if {$::env(RGS_ECO_ROUND) < 4} {
   # 5 fF load at 0.1 ns of input slew.
   # Release 1.0's cap at the latest sink let u_peak.field_sum[11] reach
   # 3.071 ns, because the latest sink was already over 3.0 ns. A delayed
-  # clock pin now stays under the window's insertion and under the earliest
-  # sink plus the window's skew, over the clock check's sinks.
+  # clock pin now stays 0.05 ns under the window's insertion and under the
+  # earliest sink plus the window's skew, over the clock check's sinks. The
+  # 0.05 ns covers the cell's delay at its real load and the new wires.
   set skew_cells {}
   if {$::env(RGS_ECO_ROUND) == 6} {
     set skew_margin 0.10
@@ -207,7 +208,7 @@ if {$::env(RGS_ECO_ROUND) < 4} {
       }
     }
     set arrivals [lsort -real $arrivals]
-    set window_top [expr {min($::env(RGS_ECO_INSERTION_MAX), [lindex $arrivals 0] + $::env(RGS_ECO_SKEW_MAX))}]
+    set window_top [expr {min($::env(RGS_ECO_INSERTION_MAX), [lindex $arrivals 0] + $::env(RGS_ECO_SKEW_MAX)) - 0.05}]
     puts [format "eco: clk_core arrivals %.3f to %.3f ns, window top %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $window_top]
     set ends {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -slack_max $skew_margin] {

@@ -722,6 +722,36 @@ changed, as their record says.
      - \-
      - 1,742,533
      - 56.5%
+   * - K2
+     - clean checkout of f099fae, base, eight threads
+     - global route (estimated)
+     - +0.074
+     - 0.000
+     - -0.036
+     - 0
+     - \-
+     - 1,599,082
+     - 51.8%
+   * - KF2
+     - clean checkout of f099fae, final revision, eight threads (F's database)
+     - global route (estimated)
+     - -0.062
+     - -0.143
+     - +0.051
+     - 0
+     - \-
+     - 1,742,533
+     - 56.5%
+   * - EF1
+     - experiment: ECO round 1 with the clock window on F's routed layout, final revision, four threads
+     - ECO round 1 (extracted)
+     - -0.093
+     - -0.130
+     - +0.039
+     - 0
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -744,5 +774,6 @@ is in ``10_clock_correlation.rst``. The clock structure trials T6 to T9,
 on release 1.0's placements, and the merge placement M are in
 ``11_clock_structure.rst``. All of them ran in scratch builds. H1 is the
 committed flow run to global route in the build folders. Trials A to F of
-the skew stage are in ``12_clock_skew_stage.rst``. The hold column of
+the skew stage are in ``12_clock_skew_stage.rst``, and the ECO trial EF and
+the release 1.1 runs K2 and KF2 in ``13_eco_window_release_runs.rst``. The hold column of
 these rows is the fast corner's.

@@ -1,0 +1,156 @@
+ECO clock window and the release 1.1 runs
+=========================================
+
+Both revisions of the skew stage's structure met the clock limits after
+detailed routing (runs/12), but the timing ECO rounds can still add cells to
+clock nets. Release 1.0 showed how: its first ECO round split a 12-load tree
+net and added 0.214 ns to the latest sink, and round 6's delay cells, capped
+at the latest sink, put u_peak.field_sum[11] at 3.071 ns because the latest
+sink was already over 3.0 ns. This record covers the guard we put on the
+rounds, the ECO trial on the routed final revision, and the start of the
+clean-checkout runs K2 and KF2 for release 1.1.
+
+Clock window
+------------
+
+Every ECO round now starts with ``scripts/check_clock.tcl`` on its input at
+the slow, typical and fast corners, with an insertion of at most 2.9 ns and
+a skew of at most 0.5 ns (Floorplan, ECO rounds). The finish stage makes the
+same check on the final database. The three corners run side by side, each
+session with a kit folder of its own. Our first try shared the build's kit
+folder, and the slow session read an SRAM Liberty copy that another session
+was writing (``STA-0164 ... syntax error``).
+
+Round 6 now caps a delayed clock pin 0.05 ns under the window's top, which
+is the lower of 2.9 ns and the earliest sink plus 0.5 ns at the slow corner.
+
+Both were run on a bad input:
+
+- ``make ... ECO_INSERTION_MAX=1.5 eco`` on the final revision's routed
+  layout stopped before round 1:
+  ``FAIL  insertion slow 2.677 ns at u_staging.sram_address[14]$_DFF_PN0_/CLK, limit 1.500 ns``
+  and ``clock window: route is outside 1.5 ns insertion or 0.5 ns skew``.
+- Round 6's selection, run alone on the same layout (its input switched to
+  the routed database), chose 55 clock pins with the window at 2.9 ns and no
+  0.05 ns cap (window top 2.900 ns, arrivals 2.419 to 2.677 ns), and none at
+  2.6 ns (window top 2.550 ns, every one of the 56 candidates left, for
+  example ``u_merge[1].merged_word[35] is left: -0.031 ns to the window
+  top``).
+
+ECO trial EF
+------------
+
+EF runs the committed ECO rounds with the window in a scratch copy of the
+final revision's build folder from runs/12 (F, routed at seven threads), at
+four threads. The window check reads, over all 11,066 clk_core sinks with
+the SRAM clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input of
+     - latest, slow (ns)
+     - skew slow / typical / fast (ns)
+     - setup WNS slow (ns)
+     - hold WNS fast (ns)
+   * - round 1 (route)
+     - 2.677
+     - 0.258 / 0.201 / 0.193
+     - -0.251
+     - +0.047
+   * - round 2 (round 1's result)
+     - 2.736
+     - 0.317 / 0.203 / 0.189
+     - -0.093
+     - +0.039
+
+Round 1 repaired setup to +0.081 ns on the extraction of its input and
+re-routed 630 nets with no router violations and one antenna round. On the
+new wires setup reads -0.093 ns. Its split of spread clock nets also moved
+the clock. The tree stage's split had left two tree roots with more loads
+than the fanout limit of 8: ``clknet_0_clktrunk_tap_r10s1_clk`` drives 13
+split buffers spread over 300 um, and the root below the second merge's
+weight gate copy in region 12 drives 10. Round 1 split both again::
+
+    eco1: clock net clknet_0_clktrunk_tap_r10s1_clk split into 8 groups
+    eco1: clock net clknet_0_u_merge\[1\].u_weight_gate.gated_clk_r12 split into 7 groups
+
+That adds a buffer level below both roots, and the latest sink moved from
+u_staging.sram_address[14] (2.677 ns) to u_merge[1].difference[53]
+(2.736 ns). The skew at the slow corner grew by 0.059 ns and stays inside
+the window. The clean fix belongs in the tree stage, whose split should
+leave no parent over 8 loads. It was not made, because the release runs
+had already passed that stage.
+
+Release 1.1 runs
+----------------
+
+K2 (base) and KF2 (final revision) run ``make`` from a fresh clone of
+f099fae with no build folder, at eight threads each, side by side (base on
+cores 0 to 5, final revision on 6 to 10). They run up to detailed route in
+this session. The ECO rounds, finish and sign-off follow with
+``make signoff`` once the ECO scripts are settled. The ECO stages read
+flow/eco.tcl and the Makefile, which have changed since f099fae; every
+stage up to detailed route reads only files that have not.
+
+Each finished stage was compared (sha256) with the databases of runs/12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - K2 against the base's build folder
+     - KF2 against the final revision's build folder
+   * - synthesis, floorplan, placement
+     - identical
+     - identical
+   * - tree (against D)
+     - identical
+     - identical
+   * - skew stage (against E)
+     - identical
+     - identical
+   * - global route
+     - differs: K2 has the second repair, E did not
+     - identical to F
+
+KF2's global route is F's, so its judging is runs/12's. K2 is the first
+global route of the base with the second repair, read the same way as E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base at global route
+     - latest, slow (ns)
+     - skew slow / typical / fast (ns)
+     - setup WNS (ns)
+     - hold WNS slow / fast (ns)
+     - typical clock-pin slew
+     - overflow
+   * - E (runs/12)
+     - 2.448
+     - 0.194 / 0.160 / 0.140
+     - +0.046
+     - -0.035 fast
+     - not read
+     - 0
+   * - K2
+     - 2.466
+     - 0.218 / 0.162 / 0.137
+     - +0.074
+     - -0.033 / -0.036
+     - 90 ps, no pin over 150 ps
+     - 0
+   * - KF2 (F)
+     - 2.775
+     - 0.264 / 0.201 / not read
+     - -0.062
+     - +0.222 / +0.051
+     - 85 ps
+     - 0
+
+K2 misses one judging item, fast hold, by 0.036 ns on one path. It is the
+same path as E's, ``scan_in[0]`` straight to
+``u_coef.capture_data[64]$_DFF_PN0_/SCD`` over 0.043 pF with no buffer,
+which neither repair in global route touched. We let the route go on and
+leave it to the ECO rounds' hold repair, as for E.

@@ -66,7 +66,24 @@ Both routed layouts meet the clock limits before any ECO round. The
 global-route estimate reads the base's routed skew 0.100 ns low at the slow
 corner, and the final revision's latest sink 98 ps late (runs/12). The base's E ran the global-route stage before its second repair
 was added, so it is a trial of the skew stage and not the head's own
-result. No layout of the new structure has been signed off, so neither
+result.
+
+Every ECO round now starts with a clock window check (2.9 ns insertion,
+0.5 ns skew at every corner), and round 6's useful skew stays under the
+window's top (runs/13_eco_window_release_runs.rst). The clean-checkout runs
+for release 1.1, K2 (base) and KF2 (final revision), were started from
+f099fae with no build folder. Every stage up to global route repeats
+runs/12's databases byte for byte, except K2's global route, the first
+with the second repair:
+
+| run, at global route | latest, slow (ns) | skew slow / typical / fast (ns) | setup WNS (ns) | fast hold WNS (ns) | overflow |
+|---|---|---|---|---|---|
+| K2, base | 2.466 | 0.218 / 0.162 / 0.137 | +0.074 | -0.036 (scan_in[0] to a scan input, left to ECO hold repair) | 0 |
+| KF2, final revision (F's database) | 2.775 | 0.264 / 0.201 / not read | -0.062 | +0.051 | 0 |
+
+The ECO trial EF on F's routed layout reads, after its first round,
+2.420 to 2.736 ns and skew 0.317 / 0.203 / 0.189 ns, with setup at
+-0.093 ns. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
 
 Release 1.0 is not fully signed off against the project's own targets. The
