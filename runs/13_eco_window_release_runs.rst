@@ -63,6 +63,11 @@ the SRAM clock pins:
      - 0.317 / 0.203 / 0.189
      - -0.093
      - +0.039
+   * - round 3 (round 2's result)
+     - 2.736
+     - 0.316 / 0.203 / 0.193
+     - -0.045
+     - +0.062
 
 Round 1 repaired setup to +0.081 ns on the extraction of its input and
 re-routed 630 nets with no router violations and one antenna round. On the
@@ -75,7 +80,12 @@ weight gate copy in region 12 drives 10. Round 1 split both again::
     eco1: clock net clknet_0_clktrunk_tap_r10s1_clk split into 8 groups
     eco1: clock net clknet_0_u_merge\[1\].u_weight_gate.gated_clk_r12 split into 7 groups
 
-That adds a buffer level below both roots, and the latest sink moved from
+Round 2 repaired setup to +0.070 ns on its input's extraction (two
+endpoints stayed under the 0.08 ns margin, RSZ-0062) and re-routed 183 nets.
+It split no clock net, and the clock stayed within 4 ps at every corner.
+Round 3 repaired setup to +0.087 ns and re-routed 106 nets.
+
+Round 1's split adds a buffer level below both roots, and the latest sink moved from
 u_staging.sram_address[14] (2.677 ns) to u_merge[1].difference[53]
 (2.736 ns). The skew at the slow corner grew by 0.059 ns and stays inside
 the window. The clean fix belongs in the tree stage, whose split should
@@ -154,3 +164,31 @@ same path as E's, ``scan_in[0]`` straight to
 ``u_coef.capture_data[64]$_DFF_PN0_/SCD`` over 0.043 pF with no buffer,
 which neither repair in global route touched. We let the route go on and
 leave it to the ECO rounds' hold repair, as for E.
+
+K2's detailed route took 2 h 54 min at eight threads on six cores, with no
+router violations and two antenna rounds. The ECO rounds were then started
+in the clone with ``REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make
+signoff``, after the clone was brought to 66be413. Make found every stage up
+to detailed route up to date and began at round 1. The window check on the
+routed base read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K2
+     - latest, slow (ns)
+     - skew slow / typical / fast (ns)
+     - setup WNS slow (ns)
+     - hold WNS slow / fast (ns)
+   * - routed and extracted
+     - 2.387
+     - 0.273 / 0.202 / 0.161
+     - -0.285
+     - -0.069 / -0.041
+
+Routed setup is worse than at global route (+0.074 ns), at
+u_merge[1].bank_write_data[29] over five endpoints. Round 1 repaired
+it to +0.107 ns and put in 15 hold buffers (+0.061 ns on the estimate). It
+also split four clock nets whose sinks lie in more than one group, among
+them ``clknet_5_11__leaf_clktrunk_tap_r10s1_clk`` (2 groups) and
+``clknet_leaf_32_clktrunk_tap_r22_clk`` (3 groups).
