@@ -80,10 +80,12 @@ with the second repair:
 |---|---|---|---|---|---|
 | K2, base | 2.466 | 0.218 / 0.162 / 0.137 | +0.074 | -0.036 (scan_in[0] to a scan input, left to ECO hold repair) | 0 |
 | KF2, final revision (F's database) | 2.775 | 0.264 / 0.201 / not read | -0.062 | +0.051 | 0 |
+| K2 routed and extracted, before ECO | 2.387 | 0.273 / 0.202 / 0.161 | -0.285 | -0.041 | router violations 0 |
 
-The ECO trial EF on F's routed layout reads, after its first round,
-2.420 to 2.736 ns and skew 0.317 / 0.203 / 0.189 ns, with setup at
--0.093 ns. No layout of the new structure has been signed off, so neither
+The ECO trial EF on F's routed layout reads, after its second round,
+2.420 to 2.736 ns and skew 0.316 / 0.203 / 0.193 ns, with setup at
+-0.045 ns. K2's ECO rounds run in the clone at 66be413, whose ECO scripts
+are the head's. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
 
 Release 1.0 is not fully signed off against the project's own targets. The
