@@ -68,6 +68,11 @@ the SRAM clock pins:
      - 0.316 / 0.203 / 0.193
      - -0.045
      - +0.062
+   * - round 4 (round 3's result)
+     - 2.735
+     - 0.316 / 0.202 / 0.191
+     - -0.114
+     - +0.063
 
 Round 1 repaired setup to +0.081 ns on the extraction of its input and
 re-routed 630 nets with no router violations and one antenna round. On the
@@ -83,7 +88,13 @@ weight gate copy in region 12 drives 10. Round 1 split both again::
 Round 2 repaired setup to +0.070 ns on its input's extraction (two
 endpoints stayed under the 0.08 ns margin, RSZ-0062) and re-routed 183 nets.
 It split no clock net, and the clock stayed within 4 ps at every corner.
-Round 3 repaired setup to +0.087 ns and re-routed 106 nets.
+Round 3 repaired setup to +0.087 ns and re-routed 106 nets, but on the
+new wires setup reads -0.114 ns (TNS -0.203 ns), worse than after round 2.
+Each of rounds 1 to 3 meets its 0.08 ns margin on its input's extraction,
+and the re-route then takes 0.1 to 0.2 ns from other paths, so three rounds
+of repair do not converge on the final revision. Rounds 4 to 7 (slew
+buffers, slow drivers on failing paths, useful skew inside the window, slew
+near the limit) are therefore still needed there, and none was removed.
 
 Round 1's split adds a buffer level below both roots, and the latest sink moved from
 u_staging.sram_address[14] (2.677 ns) to u_merge[1].difference[53]

@@ -82,9 +82,9 @@ with the second repair:
 | KF2, final revision (F's database) | 2.775 | 0.264 / 0.201 / not read | -0.062 | +0.051 | 0 |
 | K2 routed and extracted, before ECO | 2.387 | 0.273 / 0.202 / 0.161 | -0.285 | -0.041 | router violations 0 |
 
-The ECO trial EF on F's routed layout reads, after its second round,
-2.420 to 2.736 ns and skew 0.316 / 0.203 / 0.193 ns, with setup at
--0.045 ns. K2's ECO rounds run in the clone at 66be413, whose ECO scripts
+The ECO trial EF on F's routed layout reads, after its third round,
+2.420 to 2.735 ns and skew 0.316 / 0.202 / 0.191 ns, with setup at
+-0.114 ns (-0.045 ns after the second). K2's ECO rounds run in the clone at 66be413, whose ECO scripts
 are the head's. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
 
