@@ -752,6 +752,36 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - EF2
+     - the same, round 2
+     - ECO round 2 (extracted)
+     - -0.045
+     - -0.045
+     - +0.062
+     - 0
+     - 0
+     - \-
+     - \-
+   * - EF3
+     - the same, round 3
+     - ECO round 3 (extracted)
+     - -0.114
+     - -0.203
+     - +0.063
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K2R
+     - K2 routed, base
+     - detailed route (extracted)
+     - -0.285
+     - -0.329
+     - -0.041
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
