@@ -203,3 +203,40 @@ it to +0.107 ns and put in 15 hold buffers (+0.061 ns on the estimate). It
 also split four clock nets whose sinks lie in more than one group, among
 them ``clknet_5_11__leaf_clktrunk_tap_r10s1_clk`` (2 groups) and
 ``clknet_leaf_32_clktrunk_tap_r22_clk`` (3 groups).
+
+Round 1 re-routed 578 nets with no router violations and two antenna rounds.
+Round 2's window check and slack on round 1's result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K2
+     - latest, slow (ns)
+     - skew slow / typical / fast (ns)
+     - setup WNS / TNS slow (ns)
+     - hold WNS slow / fast (ns)
+   * - after round 1
+     - 2.400
+     - 0.285 / 0.202 / 0.162
+     - -0.376 / -3.845
+     - +0.166 / +0.030
+
+Hold is met, but setup is worse than before the round, on 22 endpoints: 13
+in the lanes' dividers and 9 of the peak engine's hold registers. The worst
+path runs from a staging settings register, one of the latest sinks, to a
+lane divider, one of the earliest, so it starts 0.40 ns late against its
+capture clock. Its first two stages are placement buffers of drive 1 on
+the long settings net::
+
+    Fanout  Cap    Slew   Delay  Time
+         1  0.018  0.139  0.385  2.770 ^ u_staging.beat_settings[164]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         5  0.199  1.254  0.981  3.751 ^ fanout35557/X (sg13g2_buf_1)
+         8  0.094  0.600  0.786  4.537 ^ fanout35556/X (sg13g2_buf_1)
+         ...
+                                 9.236 ^ u_lane[3].g_divide[0].remainder_in[10]$_DFF_PN0_/D
+                                -0.376   slack (VIOLATED)
+
+Rounds 2 and 3 repair setup again. The base stops after round 4, which does
+not repair timing, so if round 3's result still misses, the base needs the
+final revision's rounds 5 and 6 as well. That is decided on round 3's
+result.
