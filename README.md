@@ -81,6 +81,7 @@ with the second repair:
 | K2, base | 2.466 | 0.218 / 0.162 / 0.137 | +0.074 | -0.036 (scan_in[0] to a scan input, left to ECO hold repair) | 0 |
 | KF2, final revision (F's database) | 2.775 | 0.264 / 0.201 / not read | -0.062 | +0.051 | 0 |
 | K2 routed and extracted, before ECO | 2.387 | 0.273 / 0.202 / 0.161 | -0.285 | -0.041 | router violations 0 |
+| K2 after ECO round 1 | 2.400 | 0.285 / 0.202 / 0.162 | -0.376 | +0.030 | router violations 0 |
 
 The ECO trial EF on F's routed layout reads, after its third round,
 2.420 to 2.735 ns and skew 0.316 / 0.202 / 0.191 ns, with setup at
