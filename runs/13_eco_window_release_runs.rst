@@ -134,6 +134,9 @@ Each finished stage was compared (sha256) with the databases of runs/12:
    * - global route
      - differs: K2 has the second repair, E did not
      - identical to F
+   * - detailed route
+     - (no earlier database)
+     - identical to F's route, which ran at seven threads
 
 KF2's global route is F's, so its judging is runs/12's. K2 is the first
 global route of the base with the second repair, read the same way as E:
@@ -240,3 +243,10 @@ Rounds 2 and 3 repair setup again. The base stops after round 4, which does
 not repair timing, so if round 3's result still misses, the base needs the
 final revision's rounds 5 and 6 as well. That is decided on round 3's
 result.
+
+KF2's detailed route ended at 21:14 after 3 h 53 min at eight threads on
+five cores, with no router violations and two antenna rounds. Its
+``route.odb`` is F's byte for byte, though F was routed at seven threads,
+so EF's rounds start from KF2's own routed database. KF2's ECO rounds were
+started in the clone with the same make command that ``make signoff`` runs
+for the final revision, and its window check on the route repeats EF's.
