@@ -86,7 +86,8 @@ with the second repair:
 The ECO trial EF on F's routed layout reads, after its third round,
 2.420 to 2.735 ns and skew 0.316 / 0.202 / 0.191 ns, with setup at
 -0.114 ns (-0.045 ns after the second). K2's ECO rounds run in the clone at 66be413, whose ECO scripts
-are the head's. No layout of the new structure has been signed off, so neither
+are the head's. KF2's detailed route is F's database byte for byte, so EF
+started from it, and KF2's own ECO rounds have begun. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
 
 Release 1.0 is not fully signed off against the project's own targets. The
