@@ -269,20 +269,35 @@ if {$::env(RGS_ECO_ROUND) < 4} {
       }
     }
     if {[llength [$net getBTerms]] || ![llength $loads]} continue
-    set load_net [odb::dbNet_create $block ${round_name}_slew_net_$index]
-    set buffer [odb::dbInst_create $block $buffer_master ${round_name}_slew_buffer_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $load_net
+
+    # A buffer takes at most 8 loads, the Liberty fanout limit, so the loads
+    # of a larger net are shared out in row order. In EF one buffer that took
+    # all 10 loads of its net left a fanout miss that no later round repairs.
+    set placed {}
     foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $load_net
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $y $iterm]
     }
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "eco: $net_name gets [$buffer getName] after [[$driver getInst] getName]"
-    incr index
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {([llength $placed] + 7) / 8}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set load_net [odb::dbNet_create $block ${round_name}_slew_net_$index]
+      set buffer [odb::dbInst_create $block $buffer_master ${round_name}_slew_buffer_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      foreach entry [lrange $placed $first [expr {$first + $size - 1}]] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "eco: $net_name gets [$buffer getName] after [[$driver getInst] getName]"
+      incr index
+    }
   }
-  puts "eco: $index drivers buffered for slew and capacitance"
+  puts "eco: $index buffers for slew and capacitance"
 
   # Far sinks on tree nets
   # The tree builder hangs some registers on nets that also drive the next

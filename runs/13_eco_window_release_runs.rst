@@ -73,6 +73,11 @@ the SRAM clock pins:
      - 0.316 / 0.202 / 0.191
      - -0.114
      - +0.063
+   * - round 5 (round 4's result)
+     - 2.735
+     - 0.316 / 0.202 / 0.191
+     - +0.069
+     - +0.063
 
 Round 1 repaired setup to +0.081 ns on the extraction of its input and
 re-routed 630 nets with no router violations and one antenna round. On the
@@ -92,9 +97,27 @@ Round 3 repaired setup to +0.087 ns and re-routed 106 nets, but on the
 new wires setup reads -0.114 ns (TNS -0.203 ns), worse than after round 2.
 Each of rounds 1 to 3 meets its 0.08 ns margin on its input's extraction,
 and the re-route then takes 0.1 to 0.2 ns from other paths, so three rounds
-of repair do not converge on the final revision. Rounds 4 to 7 (slew
-buffers, slow drivers on failing paths, useful skew inside the window, slew
-near the limit) are therefore still needed there, and none was removed.
+of repair do not converge on the final revision. Round 4 buffered two drivers over their slew or capacitance limit and
+re-routed 28 nets, and setup came to +0.069 ns with hold at +0.063 ns. It
+buffered no far clock sink, and the clock did not move. A reading of round
+4's result at the slow corner (one session, both corners loaded) found two
+things that rounds 5 to 7 are there for, or that no round repairs:
+
+- ``eco4_slew_buffer_0/X`` drives 10 loads against the fanout limit of 8,
+  because round 4's buffer took over every load of its net. No later round
+  reads fanout, so sign-off's electrical check would have failed.
+- Five pins in the first merge read 2.44 to 2.45 ns of slew, under the
+  2.507 ns limit but over round 7's 95%.
+
+Round 4 now shares the loads of a net out over buffers of at most 8 loads
+each, in row order. Run alone on EF's round 3 result, it gave the 10-load
+net two buffers of five loads each, and ``report_check_types -max_fanout``
+then listed no pin. That changes flow/eco.tcl, so both release runs' ECO
+rounds start again from round 1. The final revision keeps its seven rounds.
+On this reading the final revision needs neither round 5 (no failing path)
+nor round 6 for timing, since round 6 only delays pins with less than
+0.1 ns of slack. Round 7's slew margin is still needed, and EF's rounds 5
+to 7 had not finished when the session ended.
 
 Round 1's split adds a buffer level below both roots, and the latest sink moved from
 u_staging.sram_address[14] (2.677 ns) to u_merge[1].difference[53]

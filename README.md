@@ -83,11 +83,14 @@ with the second repair:
 | K2 routed and extracted, before ECO | 2.387 | 0.273 / 0.202 / 0.161 | -0.285 | -0.041 | router violations 0 |
 | K2 after ECO round 1 | 2.400 | 0.285 / 0.202 / 0.162 | -0.376 | +0.030 | router violations 0 |
 
-The ECO trial EF on F's routed layout reads, after its third round,
+The ECO trial EF on F's routed layout reads, after its fourth round,
 2.420 to 2.735 ns and skew 0.316 / 0.202 / 0.191 ns, with setup at
--0.114 ns (-0.045 ns after the second). K2's ECO rounds run in the clone at 66be413, whose ECO scripts
-are the head's. KF2's detailed route is F's database byte for byte, so EF
-started from it, and KF2's own ECO rounds have begun. No layout of the new structure has been signed off, so neither
++0.069 ns and fast hold at +0.063 ns (-0.114 ns setup after the third).
+Its round 4 buffer took 10 loads against the fanout limit of 8, so round 4
+now shares a net's loads out over buffers of at most 8. K2's and KF2's
+first ECO rounds ran at 66be413, before that change, and their rounds start
+again from round 1. KF2's detailed route is F's database byte for byte, so
+EF started from it. No layout of the new structure has been signed off, so neither
 revision at the head of main has been built through sign-off.
 
 Release 1.0 is not fully signed off against the project's own targets. The
