@@ -114,10 +114,20 @@ each, in row order. Run alone on EF's round 3 result, it gave the 10-load
 net two buffers of five loads each, and ``report_check_types -max_fanout``
 then listed no pin. That changes flow/eco.tcl, so both release runs' ECO
 rounds start again from round 1. The final revision keeps its seven rounds.
-On this reading the final revision needs neither round 5 (no failing path)
-nor round 6 for timing, since round 6 only delays pins with less than
-0.1 ns of slack. Round 7's slew margin is still needed, and EF's rounds 5
-to 7 had not finished when the session ended.
+On this reading the final revision needs neither round 5 nor round 6 for
+timing, since round 6 only delays pins with less than 0.1 ns of slack. EF's
+round 5 indeed found nothing to do::
+
+    eco: 0 slow drivers on failing paths
+    eco: 0 drivers buffered for slew and capacitance
+    eco: 0 far clock sinks buffered
+    eco: 0 clock pins delayed or buffered
+    eco: 0 nets to route again
+
+It still routes the whole block again (about 40 minutes). Round 7's slew
+margin is still needed. Skipping rounds 5 and 6 needs a round list in the
+Makefile in place of a round count, which was not written, and EF's rounds
+6 and 7 had not finished when the session ended.
 
 Round 1's split adds a buffer level below both roots, and the latest sink moved from
 u_staging.sram_address[14] (2.677 ns) to u_merge[1].difference[53]
