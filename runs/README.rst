@@ -772,6 +772,16 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - EF4
+     - the same, round 4 (slew buffers; one over the fanout limit, since changed)
+     - ECO round 4 (extracted)
+     - +0.069
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - \-
+     - \-
    * - K2R
      - K2 routed, base
      - detailed route (extracted)
