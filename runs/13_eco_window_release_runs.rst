@@ -124,7 +124,12 @@ round 5 indeed found nothing to do::
     eco: 0 clock pins delayed or buffered
     eco: 0 nets to route again
 
-It still routes the whole block again (about 40 minutes). Round 7's slew
+It still routes the whole block again (about 40 minutes). Round 6 then
+delayed five clock pins with 0.07 to 0.095 ns of slack by sg13g2_buf_2
+(0.15 ns), each 0.34 to 0.43 ns under the window's top, for example
+``u_merge[3].merged_word[59]$_DFFE_PN0P_, slack 0.0689, gets sg13g2_buf_2``.
+EF's copy of eco.tcl predates the 0.05 ns cap, which none of the five
+came near. Round 7's slew
 margin is still needed. Skipping rounds 5 and 6 needs a round list in the
 Makefile in place of a round count, which was not written, and EF's rounds
 6 and 7 had not finished when the session ended.
@@ -283,3 +288,9 @@ five cores, with no router violations and two antenna rounds. Its
 so EF's rounds start from KF2's own routed database. KF2's ECO rounds were
 started in the clone with the same make command that ``make signoff`` runs
 for the final revision, and its window check on the route repeats EF's.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of f0109ed, with an empty HOME and four
+threads, gave ``ci: 13 passed, 0 failed``.
