@@ -71,6 +71,10 @@ registers, which are the flops that take hist_valid, hist_last and hist_data
 or drive hist_ready, ret_valid, ret_last and ret_data. The limits are 3.0 ns
 of insertion and 0.6 ns of skew at every corner (Floorplan, Clocking).
 
+Either clock may stop while the other runs. Tiles stream without pclk, and
+ID, STATUS reads and the settings registers answer without clk_core. An
+access that needs the core waits until clk_core runs.
+
 The figures below are from the signed-off base, final database F5 and its
 sign-off S5 (runs/07_closure_outline.rst), which the clean-checkout run K1
 rebuilt byte for byte and signed off again (runs/09_clean_checkout.rst),
@@ -156,17 +160,20 @@ Reset and start-up
 core_rst_n resets the clk_core domain and presetn the pclk domain. Each is
 asserted asynchronously and released through a two-flop synchronizer on its
 own clock. core_rst_n also clears the pclk side of the register crossings, and
-a second synchronizer on pclk releases it there (Specification, Resets). Each
-reset must stay asserted for at least 100 ns with both clocks running. That is
-five pclk and thirteen clk_core cycles, which the synchronizers of the other
-clock and the handshakes between the domains need to return to idle
-(Interface, Reset lengths).
+a second synchronizer on pclk releases it there (Specification, Resets).
+clk_core may run at 100 to 135 MHz and pclk at 10 to 50 MHz. Each reset must
+stay asserted, with both clocks running, for the longest of 100 ns, five pclk
+cycles and thirteen clk_core cycles. The synchronizers of the other clock and
+the handshakes between the domains need that long to return to idle, except a
+factor access that presetn cuts short while it waits for its SRAM. The core
+finishes that access first, which can take up to one more gate (Interface,
+Reset lengths).
 
 After power-up the top level must bring the block up in this order:
 
 #. Hold test_mode and scan_en at 0.
 #. Start clk_core and pclk with core_rst_n and presetn low, and keep both
-   resets low for at least 100 ns once both clocks run.
+   resets low for the reset length above once both clocks run.
 #. Release both resets, in either order. hist_ready and apb_pready stay 0
    until each release has passed its synchronizer.
 #. Read STATUS until CORE_UP is 1. Before that, a COMMIT write or a factor
@@ -333,8 +340,8 @@ w = G(g-1) / (G(g-1) + G(g)), where G is a gate's gain. A corrected count
 scaled by a larger gain is noisier, so the gate with the smaller gain gets the
 larger share (Design review, DR1). For gains 1 and 2, for example, the new
 gate gets a weight of about one third. With equal gains w is exactly one half,
-so GAIN_LIMIT = 0x1000_1000 makes the final revision merge bit for bit as the
-base does.
+so GAIN_LIMIT = 0x1000_1000 with STEP_UP of at least 0x1000 (its reset value
+is 0x2000) makes the block merge exactly as the base does.
 
 .. list-table::
    :header-rows: 1

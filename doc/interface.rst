@@ -171,8 +171,8 @@ Registers
 ---------
 
 Addresses are byte offsets. Reserved bits read 0 and ignore writes. Register
-writes honour the byte strobes. An address that is not listed ends with
-PSLVERR and reads 0.
+writes honour the byte strobes. A write to ID has no effect. An address that is
+not listed ends with PSLVERR and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ PSLVERR and reads 0.
      - COMMIT
      - write
      -
-     - any write sends the settings to the core, reads 0
+     - any write sends the settings to the core, whatever its data and byte strobes, and reads 0
    * - 0x010
      - SHOTS
      - read and write
@@ -289,18 +289,22 @@ Waits and errors
    * - access
      - wait states
      - PSLVERR
-   * - ID, STATUS read, settings registers
+   * - ID, STATUS read, COMMIT read, settings registers
      - none
      - never
    * - COMMIT write, STATUS write
-     - until the core has taken the request, a few cycles of each clock
+     - until the core has taken the request, at most 8 pclk and 8 clk_core cycles
      - when the core is in reset
    * - FACTOR read or write
-     - until the coefficient SRAM is free, at most one gate (128 clk_core cycles) plus the crossing
+     - until the coefficient SRAM is free, at most one gate (128 clk_core cycles) plus 8 pclk and 8 clk_core cycles
      - when the core is in reset
    * - unlisted address
      - none
      - always
+
+After a presetn that cut a factor access short, the core finishes that access
+first, so the next COMMIT, STATUS write or factor access can wait one gate
+more.
 
 An access that ends with PSLVERR has no effect, except a FACTOR write that a
 core reset cuts short after the SRAM was written. The core is seen as in reset
@@ -329,9 +333,11 @@ Where requests meet
   file keeps its values.
 - presetn alone. The register file returns to its reset values and apb_pready
   is 0 until the release has passed its synchronizer. The core keeps its
-  settings and keeps processing, and STATUS bits held in the core are kept. A
-  commit or factor access in flight either completes in the core with its full
-  address and data or has no effect.
+  settings and keeps processing. STATUS bits held in the core are kept, and
+  presetn does not reset the status copy, so STATUS shows them as soon as the
+  release has passed the synchronizer. A commit or factor access in flight
+  either completes in the core with its full address and data or has no
+  effect.
 - Both resets together. The block returns to its state after power-up: factors
   are kept, everything else is reset, and a commit is needed.
 - Framing errors: see the Specification (Framing errors).
@@ -339,9 +345,12 @@ Where requests meet
 Reset lengths
 ^^^^^^^^^^^^^
 
-Each reset must stay asserted for at least 100 ns. That is five pclk cycles
-and thirteen clk_core cycles, enough for the two-flop synchronizers of the
-other clock to see it and for every handshake between the domains to return to
-idle. A transfer offered in the first cycle after a reset is released is not
+clk_core may run at 100 to 135 MHz and pclk at 10 to 50 MHz. Each reset must
+stay asserted for the longest of 100 ns, five pclk cycles and thirteen clk_core
+cycles. That is enough for the two-flop synchronizers of the other clock to see
+it and for every handshake between the domains to return to idle, except a
+factor access that presetn cuts short while it waits for its SRAM. The core
+finishes that access first, which can take up to one more gate (Waits and
+errors). A transfer offered in the first cycle after a reset is released is not
 taken until the release has passed the synchronizer: hist_ready and
 apb_pready stay 0 for those cycles.

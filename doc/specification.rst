@@ -66,7 +66,7 @@ shift of a non-negative value. ``sat(x)`` clips a value to 0xFFFE.
      - at most 8 x 255 x 0xFFFE
    * - range r
      - 13 bits, in sixteenths of a bin
-     - 9 to 6,384
+     - 17 to 6,384
 
 The code 0xFFFF marks a bin that no surviving shot could reach. It is carried
 from the lanes through the merge into the peak engine, and every data value
@@ -117,8 +117,10 @@ F(g, b) of its gate and bin::
                     v = sat(floor(c * F(g, b) / 4096))
 
 A bin with S(b) <= 0 and h > 0 also sets the sticky status bit NODATA_HIT
-when the lanes process it, even if its tile is dropped later.
-Note that c >= h whenever S > 0, because S <= N.
+when the lanes process it, even if its tile is dropped later. The lanes
+process every gate of a dropped tile before the gate that holds the beat
+ending it, and never that gate. Note that c >= h whenever S > 0, because
+S <= N.
 
 Gain
 ^^^^
@@ -286,8 +288,8 @@ Ingest counts beats from 0 to 1,023 and expects hist_last on beat 1,023 only.
   still in the pipeline finish normally.
 - Beat 1,023 without hist_last ends the tile and drops it. Ingest then discards
   every beat up to and including the next hist_last, and that stretch counts as
-  one more dropped tile. FRAME_ERR is set. A hist_last later than beat 1,023 is
-  this case.
+  one more dropped tile. FRAME_ERR is set at beat 1,023, and not again at the
+  end of the stretch. A hist_last later than beat 1,023 is this case.
 
 A dropped tile sends no beat, but its number is used, so the tiles around it
 keep their numbers. For example, if tile 11 ends early, tile 10 still sends all
@@ -314,9 +316,12 @@ clk_core edge.
   presetn never causes a load. A commit or factor access that presetn cuts
   short either completes in the core with its full data or has no effect.
 
-Each reset must be asserted for at least 100 ns, which covers five pclk and
-thirteen clk_core cycles, enough for the far clock's synchronizers to see the
-reset and for every handshake between the domains to return to idle.
+clk_core may run at 100 to 135 MHz and pclk at 10 to 50 MHz. Each reset must
+stay asserted for the longest of 100 ns, five pclk cycles and thirteen clk_core
+cycles. That is enough for the far clock's synchronizers to see the reset and
+for every handshake between the domains to return to idle, except a factor
+access that presetn cuts short while it waits for its SRAM. The core finishes
+that access first, which can take up to one more gate.
 
 Pipeline and latency
 --------------------

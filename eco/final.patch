@@ -13,7 +13,7 @@
       - read, write 1 to clear
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -19,8 +19,10 @@
+@@ -28,8 +28,10 @@
  -------------------
  
  All arithmetic is on unsigned integers unless a quantity is marked signed.
@@ -26,7 +26,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -49,6 +51,9 @@
+@@ -58,6 +60,9 @@
     * - overlap sums A and B
       - 20 bits
       - 16 bins of at most 0xFFFE
@@ -36,7 +36,7 @@
     * - filter weights w0 to w3
       - 8 bits each
       - register FILTER
-@@ -140,6 +145,20 @@
+@@ -151,6 +156,20 @@
      x = 0xFFFF                          if v = 0xFFFF
      x = sat(floor(G * v / 4096))        otherwise
  
@@ -57,7 +57,7 @@
  Merge
  ^^^^^
  
-@@ -149,16 +168,27 @@
+@@ -160,16 +179,28 @@
      X(48g + b) = x(b)
  
  Bins 0 to 15 of gates 1 to 7 fall on bins that gate g - 1 wrote as its bins
@@ -85,12 +85,13 @@
 +and new = 300 give 500. With the gains the other way round, w = 2730 and the
 +same pairs give 500 and 400. Equal gains give w = 2048, and X is then
 +``floor((old + new) / 2)`` bit for bit, which is the base revision's average.
-+So GAIN_LIMIT = 0x1000_1000 makes the block merge exactly as the base does.
++So GAIN_LIMIT = 0x1000_1000 with STEP_UP of at least 0x1000 (its reset value
++is 0x2000) makes the block merge exactly as the base does.
 +The ID register tells the two revisions apart (Interface, Registers).
  
  Peak engine
  ^^^^^^^^^^^
-@@ -377,6 +407,16 @@
+@@ -391,6 +422,16 @@
  written whole. Per bank and job this is one read and four writes in sixteen
  cycles.
  
@@ -107,7 +108,7 @@
  The peak engine works on the other tile buffer. One read of the same word in
  all four banks gives 16 consecutive stitched bins, so the ambient pass reads a
  pixel in 25 cycles. Filtering runs at four bins per cycle, 100 cycles a pixel.
-@@ -399,8 +439,8 @@
+@@ -413,8 +454,8 @@
       - 26
     * - gain (B after four beats, divide, clamps) and scaling
       - 22
@@ -118,7 +119,7 @@
     * - ambient pass of pixel 0
       - 28
     * - eight pixels at 100 cycles
-@@ -410,7 +450,7 @@
+@@ -424,7 +465,7 @@
     * - interpolation of the last pixel's returns and output
       - 24
     * - total, against the specification's 1,100
