@@ -77,6 +77,37 @@ module rgs_ingest
     end
   end
 
+  // Settings at the port
+  // Every tile's first beat follows a taken beat with hist_last, so the
+  // pending set is sampled whenever the port can take a beat after one. The
+  // copy of the edge that takes the first beat is the last one loaded.
+  logic      after_last;
+  logic      port_settings_clock;
+  settings_t port_settings;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last <= 1'b1;
+    end else if (hist_ready && hist_valid) begin
+      after_last <= hist_last;
+    end
+  end
+
+  rgs_clock_gate u_port_settings_gate (
+    .clk(clk),
+    .enable(hist_ready && after_last),
+    .test_enable(scan_en),
+    .gated_clk(port_settings_clock)
+  );
+
+  always_ff @(posedge port_settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      port_settings <= '0;
+    end else begin
+      port_settings <= cfg_settings;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -181,7 +212,11 @@ module rgs_ingest
     end
   end
 
-  // Settings of the tile, taken at its first beat
+  // Settings of the tile
+  // A first beat parked in the skid register needs no copy of its own. The
+  // port takes at most one more beat before the skid register empties, and
+  // port_settings loads again only if the parked beat had hist_last. That is a
+  // one-beat tile, dropped with its only gate, so nothing reads its set.
   logic settings_clock;
 
   rgs_clock_gate u_settings_gate (
@@ -195,7 +230,7 @@ module rgs_ingest
     if (!rst_n) begin
       tile_settings <= '0;
     end else begin
-      tile_settings <= cfg_settings;
+      tile_settings <= port_settings;
     end
   end
 

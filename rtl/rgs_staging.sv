@@ -107,6 +107,27 @@ module rgs_staging
     end
   end
 
+  // Settings of the queued tile
+  // One copy is enough, because the next tile's gate 0 can be written only
+  // after this tile's gate 0 has been read out of SRAM 0.
+  logic      handover_settings_clock;
+  settings_t handover_settings;
+
+  rgs_clock_gate u_handover_settings_gate (
+    .clk(clk),
+    .enable(push && incoming.gate == 3'd0 && !incoming.drop),
+    .test_enable(scan_en),
+    .gated_clk(handover_settings_clock)
+  );
+
+  always_ff @(posedge handover_settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      handover_settings <= '0;
+    end else begin
+      handover_settings <= tile_settings;
+    end
+  end
+
   // Sequencer
   logic [2:0] sequence_pixel;
   logic       sequence_last;
@@ -293,13 +314,12 @@ module rgs_staging
   assign capture_first = capture_info.gate == 3'd0 && capture_info.pixel == 3'd0 && capture_info.index == 4'd0;
 
   // N for the survival count
-  // The first beat of a tile needs N before beat_settings has changed. Ingest
-  // cannot take the next tile's first beat until gate 2 of this one is in
-  // SRAM 0, after gate 0 has been read, so its copy still belongs to this tile.
+  // The first beat of a tile needs N in the cycle that loads beat_settings,
+  // so it is taken from the queue's copy.
   assign read_valid = capture_valid;
   assign read_restart = capture_info.index == 4'd0;
   assign read_counts = capture_data[capture_info.gate[0]];
-  assign read_shots = capture_first ? tile_settings.shots : beat_settings.shots;
+  assign read_shots = capture_first ? handover_settings.shots : beat_settings.shots;
 
   // Beat stream
   always_ff @(posedge clk or negedge rst_n) begin
@@ -327,7 +347,7 @@ module rgs_staging
     if (!rst_n) begin
       beat_settings <= '0;
     end else begin
-      beat_settings <= tile_settings;
+      beat_settings <= handover_settings;
     end
   end
 
