@@ -57,22 +57,40 @@ module rgs
     .q(apb_reset_synchronized)
   );
 
-  // The core reset also clears the pclk side of the register crossings, and
-  // is released there on pclk so that no pclk flop leaves reset on a core edge.
+  // The core reset also clears the pclk side of the register crossings. It is
+  // both asserted and released on pclk there, because pclk flops with the APB
+  // response in their fan-out must never see it change between edges.
   logic core_reset_pclk_synchronized;
   logic core_reset_pclk_n;
 
   rgs_sync u_core_reset_pclk_sync (
     .clk(pclk),
-    .rst_n(core_rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(core_reset_synchronized),
     .q(core_reset_pclk_synchronized)
+  );
+
+  // Coefficient path reset
+  // The command handshake, the sequencer and the coefficient SRAM requests are
+  // reset two clk_core edges after the rest of the core and released two edges
+  // after it, so that a core reset never changes a coefficient SRAM input
+  // between edges. At the release no command or gate can be waiting yet,
+  // because pclk has not seen CORE_UP and no commit has let a tile in.
+  logic coef_reset_synchronized;
+  logic coef_reset_n;
+
+  rgs_sync u_coef_reset_sync (
+    .clk(clk_core),
+    .rst_n(1'b1),
+    .d(core_reset_synchronized),
+    .q(coef_reset_synchronized)
   );
 
   // Scan needs the reset pins to reach every flop directly
   assign core_reset_n = test_mode ? core_rst_n : core_reset_synchronized;
   assign apb_reset_n = test_mode ? presetn : apb_reset_synchronized;
   assign core_reset_pclk_n = test_mode ? core_rst_n : core_reset_pclk_synchronized;
+  assign coef_reset_n = test_mode ? core_rst_n : coef_reset_synchronized;
 
   // Registers and crossings
   // Ingest copies cfg_settings at the first beat of every tile, so cfg_load is
@@ -105,6 +123,7 @@ module rgs
     .apb_pslverr(apb_pslverr),
     .clk_core(clk_core),
     .core_rst_n(core_reset_n),
+    .coef_rst_n(coef_reset_n),
     .core_pclk_rst_n(core_reset_pclk_n),
     .scan_en(scan_en),
     .cfg_settings(cfg_settings),
@@ -177,6 +196,7 @@ module rgs
   rgs_staging u_staging (
     .clk(clk_core),
     .rst_n(core_reset_n),
+    .coef_rst_n(coef_reset_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
     .write_beat(write_beat),
@@ -218,7 +238,7 @@ module rgs
 
   rgs_coef u_coef (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(coef_reset_n),
     .scan_en(scan_en),
     .sequence_valid(sequence_valid),
     .sequence_gate(sequence_gate),

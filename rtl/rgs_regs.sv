@@ -3,7 +3,7 @@
 // Local registers answer with no wait state. Commit, STATUS clear and factor accesses load a set of holding flops
 // and go to the core by a four-phase request and acknowledge, and the APB access waits for the acknowledge. The
 // core sends its status back by a two-phase handshake into a pclk copy. CORE_UP comes from a core flag through a
-// synchronizer that the core reset clears at once, and while it reads 0 every access that needs the core fails.
+// synchronizer that the core reset clears on pclk, and while it reads 0 every access that needs the core fails.
 module rgs_regs
   import rgs_pkg::*;
 (
@@ -22,6 +22,7 @@ module rgs_regs
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        coef_rst_n,
   input  logic        core_pclk_rst_n,
   input  logic        scan_en,
 
@@ -173,7 +174,10 @@ module rgs_regs
   //
   // The request is a pclk level and the acknowledge a core level, each seen through rgs_sync on the other clock.
   // The holding flops load only when both are low, at the edge that raises the request, and nothing resets them,
-  // so the core always takes one whole command. What each reset does in each phase:
+  // so the core always takes one whole command. The core side of the handshake and the factor request are on the
+  // coefficient path reset, which follows the core reset by two clk_core cycles, and the pclk side sees the core
+  // reset only through a synchronizer, so CORE_UP falls at the third pclk edge after core_rst_n falls, or the
+  // fourth when the fall misses the first edge's setup. What each reset does in each phase:
   //
   // presetn, request low and acknowledge low: the pclk copy of the acknowledge comes out of reset as 1, so no new
   //   request starts until it has seen the core's low acknowledge through the synchronizer.
@@ -183,12 +187,15 @@ module rgs_regs
   //   its acknowledge once the request is low, and the pclk side waits for that before the next request.
   // presetn during a factor access: the core finishes the access from its own copies of address and data, and keeps
   //   its acknowledge high until then, so the pclk side cannot start another command behind it.
-  // Core reset, request low: CORE_UP falls at once and the next access ends with PSLVERR without a request.
-  // Core reset, request high: the access ends with PSLVERR at the next pclk edge and the request falls. The reset
-  //   lasts at least five pclk cycles, so the core comes out of it with the request low and never takes the command
-  //   late. A commit it took is cleared with the settings, and a factor write already done in the SRAM stays written.
-  // Core reset after the acknowledge but before pclk has seen it: the access still ends with PSLVERR, because
-  //   CORE_UP is checked first.
+  // Core reset, request low: an access that starts before CORE_UP falls raises the request, and is handled as
+  //   below. From then on every access ends with PSLVERR without a request.
+  // Core reset, request high: the access ends with PSLVERR when CORE_UP falls, and the request falls with it. The
+  //   core may still take the command and acknowledge it in the two cycles before its coefficient path is reset,
+  //   and an acknowledge that pclk sees before CORE_UP falls ends the access normally. A commit taken then is
+  //   cleared with the settings, and a factor write already done in the SRAM stays written. The reset lasts at
+  //   least five pclk cycles, so the core comes out of it with the request low and never takes the command late.
+  // Core reset after the acknowledge but before pclk has seen it: the access ends normally or with PSLVERR,
+  //   whichever pclk sees first. CORE_UP is checked first when both arrive together.
   // Both resets: the core clears everything and the pclk side starts from request low and acknowledge busy.
   logic       command_pending;
   logic       command_request;
@@ -308,7 +315,7 @@ module rgs_regs
 
   rgs_sync u_command_request_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (coef_rst_n),
     .d     (command_request),
     .q     (command_request_sync)
   );
@@ -319,21 +326,18 @@ module rgs_regs
   assign take_factor = take && hold_command[1];
 
   // An access whose request fell while the SRAM was busy still completes, and the acknowledge stays high meanwhile
-  always_ff @(posedge clk_core or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge coef_rst_n)
+    if (!coef_rst_n) begin
       command_ack <= 1'b0;
       factor_request <= 1'b0;
       factor_write <= 1'b0;
       factor_address <= '0;
       factor_write_data <= '0;
       factor_write_mask <= '0;
-      factor_read_value <= '0;
     end else if (factor_request) begin
       if (factor_ack) begin
         factor_request <= 1'b0;
         command_ack <= command_request_sync;
-        if (!factor_write)
-          factor_read_value <= factor_read_data;
       end else begin
         command_ack <= !command_request_sync;
       end
@@ -349,6 +353,12 @@ module rgs_regs
     end else if (take) begin
       command_ack <= 1'b1;
     end
+
+  // Factor read data
+  // No reset, because pclk may copy it in the cycles before it sees CORE_UP fall
+  always_ff @(posedge clk_core)
+    if (factor_request && factor_ack && !factor_write)
+      factor_read_value <= factor_read_data;
 
   // Settings in use
   logic settings_clock;
@@ -386,12 +396,14 @@ module rgs_regs
 
   // Status handshake
   // Both sides are cleared by the core reset, so they always restart from request and acknowledge equal. The pclk
-  // side is released on pclk. The core loads the held status each time the acknowledge matches its request and
-  // then toggles the request.
+  // side is asserted and released on pclk. The core loads the held status each time the acknowledge matches its
+  // request and then toggles the request. The held status has no reset and stands still while the core is in reset,
+  // because pclk may still be copying it.
   logic       status_request;
   logic       status_ack;
   logic       status_ack_sync;
   logic       status_request_sync;
+  logic       status_load;
   logic [2:0] status_hold;
 
   rgs_sync u_status_ack_sync (
@@ -401,14 +413,17 @@ module rgs_regs
     .q     (status_ack_sync)
   );
 
+  assign status_load = core_up && status_request == status_ack_sync;
+
   always_ff @(posedge clk_core or negedge core_rst_n)
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       status_request <= 1'b0;
-      status_hold <= '0;
-    end else if (status_request == status_ack_sync) begin
+    else if (status_load)
       status_request <= !status_request;
+
+  always_ff @(posedge clk_core)
+    if (status_load)
       status_hold <= {cfg_valid, nodata_hit, frame_error};
-    end
 
   rgs_sync u_status_request_sync (
     .clk   (pclk),
@@ -427,8 +442,8 @@ module rgs_regs
     end
 
   // CORE_UP
-  // The core reset clears this synchronizer as soon as core_rst_n falls, so the pclk side sees the core in reset
-  // from its first edge, and releases it through both flops.
+  // The pclk copy of the core reset clears this synchronizer at the second pclk edge after core_rst_n falls, and
+  // releases it through both flops.
   rgs_sync u_core_up_sync (
     .clk   (pclk),
     .rst_n (core_pclk_rst_n),

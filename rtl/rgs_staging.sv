@@ -12,6 +12,7 @@ module rgs_staging
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     coef_rst_n,
   input  logic                     scan_en,
 
   input  logic                     write_valid,
@@ -150,8 +151,9 @@ module rgs_staging
   assign begin_last_gate = begin_gate && candidate.gate == 3'd7;
   assign drop_tile = pop && candidate.drop && tile_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer also addresses the coefficient SRAMs, so it is on their reset
+  always_ff @(posedge clk or negedge coef_rst_n) begin
+    if (!coef_rst_n) begin
       sequence_valid <= 1'b0;
       sequence_gate <= '0;
       sequence_pixel <= '0;
