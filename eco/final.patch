@@ -537,7 +537,7 @@
  # Peak engine
 --- a/rtl/rgs.sv
 +++ b/rtl/rgs.sv
-@@ -266,6 +266,7 @@
+@@ -286,6 +286,7 @@
    logic                     bin_valid;
    logic [N_LANES-1:0][15:0] bin_value;
    bin_info_t                bin_info;
@@ -545,7 +545,7 @@
  
    rgs_gain u_gain (
      .clk(clk_core),
-@@ -279,7 +280,8 @@
+@@ -299,7 +300,8 @@
      .lane_value(lane_value),
      .bin_valid(bin_valid),
      .bin_value(bin_value),
@@ -555,7 +555,7 @@
    );
  
    // Merges, one per bank index
-@@ -291,9 +293,11 @@
+@@ -311,9 +313,11 @@
    rgs_merge u_merge [N_LANES-1:0] (
      .clk(clk_core),
      .rst_n(core_reset_n),
@@ -854,7 +854,7 @@
    // Tile flushed
 --- a/rtl/rgs_regs.sv
 +++ b/rtl/rgs_regs.sv
-@@ -41,7 +41,7 @@
+@@ -42,7 +42,7 @@
    input  logic        nodata_set
  );
  
