@@ -159,8 +159,9 @@ Reset and start-up
 
 core_rst_n resets the clk_core domain and presetn the pclk domain. Each is
 asserted asynchronously and released through a two-flop synchronizer on its
-own clock. core_rst_n also clears the pclk side of the register crossings, and
-a second synchronizer on pclk releases it there (Specification, Resets).
+own clock. core_rst_n also clears the pclk side of the register crossings
+through a second synchronizer on pclk, which asserts and releases it on pclk
+edges (Specification, Resets).
 clk_core may run at 100 to 135 MHz and pclk at 10 to 50 MHz. Each reset must
 stay asserted, with both clocks running, for the longest of 100 ns, five pclk
 cycles and thirteen clk_core cycles. The synchronizers of the other clock and

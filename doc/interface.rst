@@ -308,7 +308,9 @@ more.
 
 An access that ends with PSLVERR has no effect, except a FACTOR write that a
 core reset cuts short after the SRAM was written. The core is seen as in reset
-from the first pclk edge after core_rst_n falls until STATUS.CORE_UP reads 1.
+from the third pclk edge after core_rst_n falls, or the fourth when the fall
+comes too close to the first, until STATUS.CORE_UP reads 1. An access that
+the core acknowledges before then ends normally.
 
 Where requests meet
 -------------------

@@ -301,12 +301,16 @@ Resets
 core_rst_n resets the clk_core domain and presetn the pclk domain. Each is
 asserted asynchronously and released through a two-flop synchronizer on its own
 clock, which test_mode bypasses. core_rst_n also clears the pclk side of the
-register crossings (the status copy and the CORE_UP synchronizer), and a second
-synchronizer on pclk releases it there, so that no pclk flop leaves reset on a
-clk_core edge.
+register crossings (the status copy and the CORE_UP synchronizer) through a
+second synchronizer on pclk, which asserts and releases it on pclk edges, so
+that no pclk flop sees it change between edges. The command handshake, the
+lane sequencer and the coefficient SRAM requests are reset two clk_core edges
+after the rest of the core and released two edges after it, so that a core
+reset never changes a coefficient SRAM input between edges.
 
 - While core_rst_n is asserted, hist_ready and ret_valid are 0, and an APB
-  access that needs the core ends with PSLVERR. Every tile in flight is
+  access that needs the core ends with PSLVERR once the pclk side has seen the
+  reset (Interface, Waits and errors). Every tile in flight is
   dropped, the tile number restarts at 0 and the settings in use are cleared.
   After the release, and once a commit has arrived, ingest discards beats up to
   and including the next hist_last, so that it starts on a tile boundary. That

@@ -91,7 +91,7 @@
  
  Peak engine
  ^^^^^^^^^^^
-@@ -391,6 +422,16 @@
+@@ -395,6 +426,16 @@
  written whole. Per bank and job this is one read and four writes in sixteen
  cycles.
  
@@ -108,7 +108,7 @@
  The peak engine works on the other tile buffer. One read of the same word in
  all four banks gives 16 consecutive stitched bins, so the ambient pass reads a
  pixel in 25 cycles. Filtering runs at four bins per cycle, 100 cycles a pixel.
-@@ -413,8 +454,8 @@
+@@ -417,8 +458,8 @@
       - 26
     * - gain (B after four beats, divide, clamps) and scaling
       - 22
@@ -119,7 +119,7 @@
     * - ambient pass of pixel 0
       - 28
     * - eight pixels at 100 cycles
-@@ -424,7 +465,7 @@
+@@ -428,7 +469,7 @@
     * - interpolation of the last pixel's returns and output
       - 24
     * - total, against the specification's 1,100
