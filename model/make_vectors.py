@@ -630,6 +630,65 @@ def random_case(rng, root):
     write_scenario(root, scenario)
 
 
+def settings_edge(rng, root):
+    # Every clean tile after two short dropped tiles is the one that the testbench commits against, a few cycles
+    # into its first beats. The commit carries the other set, which the tile after it must use.
+    sets = [registers(threshold=0x2000), registers(shots=1400, threshold=0x1400, separation=3)]
+    scenario = Scenario("settings_edge", factor_words(rng), sets)
+
+    def tile_counts(set_index):
+        scenes = []
+        for pixel in range(model.PIXELS):
+            targets = random_targets(rng, 2 + pixel % 2, photons=(0.06, 0.35))
+            targets.append((min(targets[0][0] + 4.0 + 3 * rng.random(), 396.0), 0.12, 0.8))
+            scenes.append((0.003, targets))
+        counts = lidar_tile(rng, scenario.settings[set_index].shots, scenario.factors, scenes)
+        require(scenario.tile_returns(counts, 0) != scenario.tile_returns(counts, 1), "settings_edge",
+                "a tile gives the same returns with both sets")
+        return counts
+
+    def dropped(length, set_index):
+        data = model.tile_beats(tile_counts(set_index))[:length]
+        scenario.add_raw(data, length - 1, set_index)
+
+    scenario.add_tile(tile_counts(0), 0)
+    in_use = 0
+    for first_length, second_length in ((1, 1), (64, 2), (300, 1)):
+        dropped(first_length, in_use)
+        dropped(second_length, in_use)
+        scenario.add_tile(tile_counts(in_use), in_use)
+        in_use = 1 - in_use
+    scenario.add_tile(tile_counts(in_use), in_use)
+    write_scenario(root, scenario)
+
+
+def dropped_shots(rng, root):
+    # Tiles 0 and 1 fill both tile buffers while ret_ready is low. Tile 2 ends early on beat 137, after its whole
+    # gate 0, whose bins 7 to 9 have counts and no surviving shot under N = 200. The testbench commits N = 60,000
+    # once tile 2 has started, and tile 3 is all zeros.
+    sets = [registers(shots=200, threshold=100), registers(shots=60000, threshold=100)]
+    scenario = Scenario("dropped_shots", [0x1000_1000] * 256, sets)
+
+    counts = empty_counts()
+    for pixel in range(model.PIXELS):
+        counts[0][pixel][20] = 50
+    scenario.add_tile(counts, 0)
+    scenario.add_tile(counts, 0)
+
+    counts = empty_counts()
+    for pixel in range(model.PIXELS):
+        counts[0][pixel][:10] = [30] * 10
+    for set_index, expected in ((0, True), (1, False)):
+        shots = scenario.settings[set_index].shots
+        hit = any(model.correct_job(counts[0][pixel], shots, scenario.factors[0])[1] for pixel in range(model.PIXELS))
+        require(hit == expected, "dropped_shots", "gate 0 of tile 2 with set %d gives NODATA_HIT %d" % (set_index, hit))
+    scenario.add_raw(model.tile_beats(counts)[:138], 137, 0)
+
+    scenario.add_tile(empty_counts(), 1)
+    returns = write_scenario(root, scenario)
+    require(returns[-1][1] >> 63, "dropped_shots", "tile 3 does not give an empty beat")
+
+
 SCENARIOS = {
     "workload": (workload, 1),
     "overlap": (overlap, 2),
@@ -640,6 +699,8 @@ SCENARIOS = {
     "reset_b": (lambda rng, root: reset_half(rng, root, "reset_b", registers(shots=1200, threshold=0x3000, separation=5)), 7),
     "random": (random_case, 8),
     "seam": (seam, 9),
+    "settings_edge": (settings_edge, 10),
+    "dropped_shots": (dropped_shots, 11),
 }
 
 
