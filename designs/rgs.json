@@ -32,7 +32,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=commit", "+test=overlap", "+test=empty", "+test=framing", "+test=resets", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2", "+test=resets +seed=2"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=overlap", "+test=framing", "+test=resets", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2", "+test=resets +seed=2", "+test=settings_edge", "+test=dropped_shots"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rgs_model.py",

@@ -45,13 +45,13 @@ sources that ``scripts/final_source.sh`` builds from eco/final.patch.
      - serious
      - Pixel 7 sees only sky, or the whole tile is empty, so no beat carries ret_last and the packer merges two tiles.
      - Every beat carries tile, pixel and return index. The engine holds its newest beat until it knows whether another follows. An empty tile sends one empty beat with ret_last.
-     - testbench run empty
+     - testbench test empty (run overlap)
      - closed
    * - DR4
      - serious
      - presetn alone in mid-traffic clears N and the threshold and the next snapshot loads them. A weight update across a tile boundary gives one tile four old and four new weights.
      - Settings change only by a commit, taken at the next tile start and carried per tile. presetn never loads.
-     - testbench run commit
+     - testbench test commit (run overlap)
      - closed
    * - DR5
      - serious

@@ -1928,6 +1928,115 @@ module rgs_tb;
     check_factors("after the reset sweep");
   endtask
 
+  // A COMMIT a few cycles into a tile that follows two short dropped tiles
+  task automatic test_settings_edge();
+    int delays [3] = '{30, 110, 5};
+    int targets [3];
+    int target_count;
+    bit error;
+    power_up(120.0);
+    wait_core_up();
+    start_case("settings_edge", 1'b1);
+
+    // Each clean tile right after a dropped one is committed against
+    target_count = 0;
+    for (int tile = 1; tile < plan_count; tile++) begin
+      if (plan_kept[tile] && !plan_kept[tile - 1] && target_count < 3) begin
+        targets[target_count] = tile;
+        target_count++;
+      end
+    end
+    if (target_count != 3 || !plan_kept[plan_count - 1] || plan_set[plan_count - 1] == plan_set[targets[2]]) begin
+      fail("bench: settings_edge does not hold three tiles after dropped ones and a last tile on the other set");
+      return;
+    end
+
+    // The set for the first commit waits in the registers before the stream starts
+    commit_set(plan_set[0]);
+    write_set(1 - plan_set[targets[0]]);
+    limit = beat_count;
+
+    for (int index = 0; index < target_count; index++) begin
+      int tile;
+      longint start;
+      realtime start_time;
+      tile = targets[index];
+      while (plan_first_cycle[tile] < 0) begin
+        @(negedge clk_core);
+      end
+      start = plan_first_cycle[tile];
+      start_time = $realtime - (cycle - start) * core_period - core_period / 2.0;
+      while (cycle < start + delays[index]) begin
+        @(negedge clk_core);
+      end
+      commit(0, error);
+      note($sformatf({"tile %0d took its first beat %0d cycles after the last beat of tile %0d, on set %0d; ",
+                      "COMMIT of set %0d set up %0.1f cycles later"}, tile, start - plan_last_cycle[tile - 1],
+                     tile - 1, plan_set[tile], 1 - plan_set[tile], (transfer_setup_time - start_time) / core_period));
+      if (index + 1 < target_count) begin
+        write_set(1 - plan_set[targets[index + 1]]);
+      end
+    end
+    drain(6000);
+    clear_status();
+  endtask
+
+  // NODATA_HIT of a dropped tile whose gate 0 waits in staging while the next tile's SHOTS is committed
+  task automatic test_dropped_shots();
+    int dropped;
+    int low_cycles;
+    longint since;
+    logic [31:0] value;
+    bit error;
+    power_up(120.0);
+    wait_core_up();
+    start_case("dropped_shots", 1'b1);
+    dropped = 0;
+    while (dropped < plan_count && plan_kept[dropped]) begin
+      dropped++;
+    end
+    if (dropped != 2 || plan_count != 4) begin
+      fail("bench: dropped_shots does not hold tile 2 as its dropped tile");
+      return;
+    end
+
+    // Tiles 0 and 1 fill both tile buffers, so gate 0 of tile 2 waits in staging
+    commit_set(plan_set[0]);
+    ready_hold_low = 1'b1;
+    limit = beat_count;
+    while (plan_first_cycle[dropped] < 0) begin
+      @(negedge clk_core);
+    end
+    write_ok(SETTING_ADDRESS + 12'(4 * SHOTS), setting_word(plan_set[3], SHOTS), 4'b1111, no_waits);
+    commit(0, error);
+
+    low_cycles = 0;
+    since = cycle;
+    while (low_cycles < 3000 && cycle - since < 20000) begin
+      @(posedge clk_core);
+      low_cycles = seen_hist_ready === 1'b0 ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 3000) begin
+      fail("hist_ready never stayed 0 for 3000 cycles with ret_ready held low");
+    end
+    note($sformatf("hist_ready 0 for %0d cycles after beat %0d of %0d, ret_ready raised", low_cycles, cursor,
+                   beat_count));
+    ready_hold_low = 1'b0;
+    drain(6000);
+
+    // Bins 7 to 9 of gate 0 in every pixel of tile 2 have counts and, with its own SHOTS of 200, no surviving shot
+    #(settle_time());
+    apb_read(STATUS_ADDRESS, no_waits, 0, value, error);
+    if (value[NODATA_HIT] !== 1'b1) begin
+      fail($sformatf({"STATUS reads 0x%08h: NODATA_HIT is 0, but gate 0 of tile 2 (dropped at beat 137) has counts ",
+                      "with no surviving shot under its own SHOTS of %0d"}, value,
+                     setting_word(plan_set[dropped], SHOTS)));
+    end else begin
+      hit_must = 1'b1;
+    end
+    clear_status();
+  endtask
+
   task automatic test_random();
     power_up(120.0);
     wait_core_up();
@@ -1996,15 +2105,20 @@ module rgs_tb;
       "backpressure": test_backpressure();
       "apb": test_apb();
       "commit": test_commit();
+      // The sign-off allows twelve runs, so the short scenario tests share one
       "overlap": begin
         test_plain("overlap", 0, 0);
         test_plain("seam", 0, 0);
+        test_commit();
+        test_plain("empty", 15, 10);
       end
       "empty": test_plain("empty", 15, 10);
       "framing": test_framing();
       "resets": test_resets();
       "sweep": test_sweep();
       "random": test_random();
+      "settings_edge": test_settings_edge();
+      "dropped_shots": test_dropped_shots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d return beats checked in %0d cycles", returns_taken, cycle));
