@@ -290,6 +290,31 @@ reset-check-bad: $(BUILD)/reset_check.vvp
 	@grep -q '^RESET CHECK FAIL' $(BUILD)/logs/reset_check_bad.log
 	@echo "reset-check-bad: rejected as expected"
 
+# Asynchronous assertion of the core reset (check_reset_assertion.py, R1 and R2):
+# no pclk flop takes a flop that the core reset clears at once, and no flop at
+# or behind a coefficient SRAM input is cleared at once, in functional mode
+.PHONY: reset-assertion reset-assertion-bad
+reset-assertion:
+	@mkdir -p $(BUILD)/logs
+	RGS_RESET_JSON=$(BUILD)/reset_assertion.json yosys -q -l $(BUILD)/logs/reset_assertion_read.log -c scripts/reset_assertion.tcl
+	python3 scripts/check_reset_assertion.py $(BUILD)/reset_assertion.json | tee $(BUILD)/logs/reset_assertion.log
+
+# The check must pass the good top of the case and reject the bad one on both rules
+RESET_ASSERTION_CASE := tests/cases/reset_assertion/reset_assertion.sv
+reset-assertion-bad:
+	@mkdir -p $(BUILD)/logs
+	@for top in reset_assertion_good reset_assertion_bad; do \
+	  RGS_RTL_FILES=$(RESET_ASSERTION_CASE) RGS_RTL_INCLUDES= RGS_RESET_TOP=$$top RGS_RESET_JSON=$(BUILD)/$$top.json \
+	    yosys -q -l $(BUILD)/logs/$${top}_read.log -c scripts/reset_assertion.tcl || exit 1; \
+	done
+	python3 scripts/check_reset_assertion.py --top reset_assertion_good $(BUILD)/reset_assertion_good.json
+	@if python3 scripts/check_reset_assertion.py --top reset_assertion_bad $(BUILD)/reset_assertion_bad.json > $(BUILD)/logs/reset_assertion_bad.log; then \
+	  cat $(BUILD)/logs/reset_assertion_bad.log; echo "reset-assertion-bad: the bad top passed"; exit 1; fi
+	@cat $(BUILD)/logs/reset_assertion_bad.log
+	@grep -q '^FAIL  R1  apb_pready ' $(BUILD)/logs/reset_assertion_bad.log || { echo "reset-assertion-bad: no R1 failure"; exit 1; }
+	@grep -q '^FAIL  R2  address ' $(BUILD)/logs/reset_assertion_bad.log || { echo "reset-assertion-bad: no R2 failure"; exit 1; }
+	@echo "reset-assertion-bad: rejected as expected"
+
 # TopMetal2 spacing next to wide lines (TM2.bR) on the block's GDS
 .PHONY: tm2-check tm2-check-bad
 TM2_GDS ?= $(BUILD)/final.gds

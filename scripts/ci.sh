@@ -40,6 +40,8 @@ step formal make BUILD="$build" formal
 step formal-bad-input make BUILD="$build" formal-bad
 step reset-check make BUILD="$build" reset-check
 step reset-check-bad-input make BUILD="$build" reset-check-bad
+step reset-assertion make BUILD="$build" reset-assertion
+step reset-assertion-bad-input make BUILD="$build" reset-assertion-bad
 step flow make BUILD="$build" THREADS="$threads" place
 step floorplan make BUILD="$build" THREADS="$threads" check
 step floorplan-bad-input make BUILD="$build" THREADS="$threads" check-bad

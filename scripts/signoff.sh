@@ -81,6 +81,8 @@ revision() {
   step "$name scan-shift-bad-input" make "${make_args[@]}" scan-shift-bad
   step "$name reset-check" make "${make_args[@]}" reset-check
   step "$name reset-check-bad-input" make "${make_args[@]}" reset-check-bad
+  step "$name reset-assertion" make "${make_args[@]}" reset-assertion
+  step "$name reset-assertion-bad-input" make "${make_args[@]}" reset-assertion-bad
   step "$name tm2" make "${make_args[@]}" tm2-check
 }
 

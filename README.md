@@ -243,7 +243,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through placement, the floorplan and scan check, the bad inputs of the floorplan, TopMetal2 and GDS checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the reset assertion check, the flow through placement, the floorplan and scan check, the bad inputs of the floorplan, TopMetal2 and GDS checks, and `signoff run --early` on the placed database |
 | `make signoff` | both revisions from a clean checkout to GDS, `signoff run` on signoff/rgs.toml and signoff/rgs_final.toml, and the project's own checks on each with their bad inputs (scripts/signoff.sh; `REVISIONS=base` or `REVISIONS=final` runs one alone) |
 | `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
 | `make cts`, `make skew`, `make grt` | clock tree with timing and hold repair, clock skew trimmed on the global routes, then global route with repair and antenna diodes |
@@ -254,6 +254,7 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make formal`, `make formal-bad` | proof that the merge's forwarding window is never written, and the same proof failing on a window moved a cycle later |
 | `make views`, `make final-views` | hand-off views of the routed base and of the final revision, each read back by its consumer (scripts/views.sh) |
 | `make reset-check` | four-state Icarus run: no control output unknown after reset (`reset-check-bad` shows it failing without reset) |
+| `make reset-assertion` | structural check of the RTL in functional mode: no pclk flop takes a flop that core_rst_n clears at once (R1), and no flop at or behind a coefficient SRAM input is cleared at once by core_rst_n (R2); `reset-assertion-bad` passes a good case and must fail a bad one on both rules |
 | `make scan-shift` | gate-level shift through every scan chain of the final netlist (`scan-shift-bad` cuts a chain) |
 | `make tm2-check` | TopMetal2 spacing (TM2.bR) on the GDS, with the shapes found (`tm2-check-bad` on a layout just past the rule) |
 | `make ir-sources` | the feed points of the static drop, from the final DEF's TopMetal1 straps |
