@@ -15,6 +15,11 @@ R2  No flop that drives a coefficient SRAM input through logic, and no flop
 A flop's clear counts as asynchronously asserted by a port when its clear or
 set net traces back to that port through logic and through flops that are
 themselves cleared asynchronously, as the reset synchronizers are.
+
+R1 holds to core_rst_n alone by default. The core reset can fall while the
+pclk side keeps running and must still end the access in flight, whereas
+presetn clears the pclk side as a whole and the access is lost with it.
+--r1-port presetn adds presetn to the rule.
 """
 
 import argparse
