@@ -1970,9 +1970,10 @@ module rgs_tb;
         @(negedge clk_core);
       end
       commit(0, error);
-      note($sformatf({"tile %0d took its first beat %0d cycles after the last beat of tile %0d, on set %0d; ",
-                      "COMMIT of set %0d set up %0.1f cycles later"}, tile, start - plan_last_cycle[tile - 1],
-                     tile - 1, plan_set[tile], 1 - plan_set[tile], (transfer_setup_time - start_time) / core_period));
+      note({$sformatf("tile %0d took its first beat %0d cycles after the last beat of tile %0d, on set %0d; ", tile,
+                      start - plan_last_cycle[tile - 1], tile - 1, plan_set[tile]),
+            $sformatf("COMMIT of set %0d set up %0.1f cycles later", 1 - plan_set[tile],
+                      (transfer_setup_time - start_time) / core_period)});
       if (index + 1 < target_count) begin
         write_set(1 - plan_set[targets[index + 1]]);
       end
@@ -2028,9 +2029,9 @@ module rgs_tb;
     #(settle_time());
     apb_read(STATUS_ADDRESS, no_waits, 0, value, error);
     if (value[NODATA_HIT] !== 1'b1) begin
-      fail($sformatf({"STATUS reads 0x%08h: NODATA_HIT is 0, but gate 0 of tile 2 (dropped at beat 137) has counts ",
-                      "with no surviving shot under its own SHOTS of %0d"}, value,
-                     setting_word(plan_set[dropped], SHOTS)));
+      fail({$sformatf("STATUS reads 0x%08h: NODATA_HIT is 0, but gate 0 of tile 2 (dropped at beat 137) has ", value),
+            $sformatf("counts with no surviving shot under its own SHOTS of %0d",
+                      setting_word(plan_set[dropped], SHOTS))});
     end else begin
       hit_must = 1'b1;
     end
