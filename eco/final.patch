@@ -258,8 +258,8 @@
      "gain": ("job_gain", gain_without_minimum),
 --- a/model/make_vectors.py
 +++ b/model/make_vectors.py
-@@ -630,6 +630,187 @@
-     write_scenario(root, scenario)
+@@ -689,6 +689,187 @@
+     require(returns[-1][1] >> 63, "dropped_shots", "tile 3 does not give an empty beat")
  
  
 +# Weighting of the overlap
@@ -446,10 +446,10 @@
  SCENARIOS = {
      "workload": (workload, 1),
      "overlap": (overlap, 2),
-@@ -640,6 +821,8 @@
-     "reset_b": (lambda rng, root: reset_half(rng, root, "reset_b", registers(shots=1200, threshold=0x3000, separation=5)), 7),
-     "random": (random_case, 8),
+@@ -701,6 +882,8 @@
      "seam": (seam, 9),
+     "settings_edge": (settings_edge, 12),
+     "dropped_shots": (dropped_shots, 13),
 +    "weighting": (weighting, 10),
 +    "gaps": (gaps, 11),
  }
@@ -938,8 +938,8 @@
      if (valid_gap_percent == 0) begin
        return 1'b1;
      end
-@@ -1928,6 +1964,68 @@
-     check_factors("after the reset sweep");
+@@ -2038,6 +2074,68 @@
+     clear_status();
    endtask
  
 +  // Gate gaps of 1 and 2 cycles at the lanes, one tile each, against the merge's old-word read
@@ -1007,7 +1007,7 @@
    task automatic test_random();
      power_up(120.0);
      wait_core_up();
-@@ -1968,6 +2066,7 @@
+@@ -2078,6 +2176,7 @@
      for (int tile = 0; tile < MAX_TILES; tile++) begin
        plan_first_cycle[tile] = -1;
        plan_last_cycle[tile] = -1;
@@ -1015,10 +1015,10 @@
      end
      for (int index = 0; index < MAX_BEATS; index++) begin
        beat_tile[index] = -1;
-@@ -1999,11 +2098,16 @@
-       "overlap": begin
-         test_plain("overlap", 0, 0);
+@@ -2112,11 +2211,16 @@
          test_plain("seam", 0, 0);
+         test_commit();
+         test_plain("empty", 15, 10);
 +        test_plain("weighting", 0, 0);
 +        test_gaps();
        end
@@ -1031,5 +1031,5 @@
 +        test_weighting_resets();
 +      end
        "random": test_random();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+       "settings_edge": test_settings_edge();
+       "dropped_shots": test_dropped_shots();

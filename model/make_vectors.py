@@ -699,8 +699,8 @@ SCENARIOS = {
     "reset_b": (lambda rng, root: reset_half(rng, root, "reset_b", registers(shots=1200, threshold=0x3000, separation=5)), 7),
     "random": (random_case, 8),
     "seam": (seam, 9),
-    "settings_edge": (settings_edge, 10),
-    "dropped_shots": (dropped_shots, 11),
+    "settings_edge": (settings_edge, 12),
+    "dropped_shots": (dropped_shots, 13),
 }
 
 
