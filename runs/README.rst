@@ -832,6 +832,26 @@ changed, as their record says.
      - \-
      - 1,523,299
      - 49.4%
+   * - K3
+     - clean checkout of 5eb0180 (mended RTL), base, eight threads
+     - global route (estimated)
+     - -0.250
+     - -0.907
+     - +0.072
+     - 0
+     - \-
+     - 1,638,338
+     - 53.1%
+   * - KF3
+     - clean checkout of 5eb0180 (mended RTL), final revision, eight threads
+     - global route (estimated)
+     - -0.803
+     - -3.148
+     - +0.055
+     - 0
+     - \-
+     - 1,756,504
+     - 56.9%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -858,4 +878,5 @@ the skew stage are in ``12_clock_skew_stage.rst``, and the ECO trial EF and
 the release 1.1 runs K2 and KF2 in ``13_eco_window_release_runs.rst``.
 The trials CL1 (clock layers and trunk rule) and MR1 and MR2 (merge form
 R) are in ``14_clock_layers_and_merge_form_r.rst``. The hold column of
-these rows is the fast corner's.
+these rows is the fast corner's. K3 and KF3, the layouts of the mended RTL,
+are in ``15_settings_and_reset_mends.rst``.

@@ -1,0 +1,180 @@
+Settings at the port, the core reset's assertion, and the layout again
+======================================================================
+
+Three faults at the ports of both revisions needed RTL changes after the RTL
+freeze, so both revisions are laid out again from synthesis. This record
+gives the faults, the tests that catch them, the function sign-off on the
+mended RTL, and the new layout runs K3 (base) and KF3 (final revision) as
+far as they got.
+
+Faults and fixes
+----------------
+
+A tile took a set committed after its first beat was taken. Ingest copied
+the pending set when it decoded a tile's first beat into its write stage,
+not at the edge where the port took it. After two short dropped tiles, the
+next tile's first beat can wait in the port or skid register for up to a
+gate while the first dropped tile's gate holds staging SRAM 0, and a COMMIT
+arriving in that time reached it. Staging had the same fault one stage
+later: it took N for the survival count and beat_settings from ingest's
+current copy when it read a tile's gate 0, which for a tile dropped before
+its gate 2 could already belong to the next tile. Ingest now snapshots the
+pending set on every edge at which the port can take a beat after one with
+hist_last (168 flops and a clock gate), and staging keeps the queued
+tile's copy from the gate-0 handover (168 flops and a clock gate). A first
+beat parked in the skid register needs no copy of its own, because the port
+copy loads again only behind a one-beat tile, which is dropped unread.
+
+A core reset could hang an APB access that waited on the core. The pclk
+copy of the core reset cleared the CORE_UP synchronizer as soon as
+core_rst_n fell, so CORE_UP fell between pclk edges and reached the APB
+response and request flops through different logic. The same reset cleared
+the factor read data while pclk could be copying it. The pclk copy of the
+core reset is now a plain two-flop synchronizer of the core's own
+synchronized reset, asserted and released on pclk, and the factor read data
+and the held status have no reset. CORE_UP is now seen at the third pclk
+edge after core_rst_n falls, or the fourth when the fall is too close to the
+first (Interface, Waits and errors).
+
+A core reset just after a factor write's SRAM edge could write a wrong
+factor, because the coefficient SRAMs' request flops, and the flops behind
+them, were cleared asynchronously inside the address and data hold windows.
+A second clk_core reset, two edges behind the core's in both directions,
+now resets the coefficient path: all of rgs_coef, the staging sequencer,
+and the command handshake's core side and factor request in rgs_regs.
+
+The change adds 339 flops and two clock gates. Synthesis of the base goes
+from 86,226 to 86,582 cells, and the final revision's to 91,084.
+
+Tests
+-----
+
+Two bench runs and one structural check were added, each written from the
+specification. Both runs failed on the RTL before the mend::
+
+    ERROR at 62793.912 ns: tile 3 return beat 0: expected 00000600f40002cc0 (... range 488 amplitude 11456), got 00000600f38002a60 (... range 487 amplitude 10848)
+    BENCH FAIL: 10 errors in test settings_edge
+
+    ERROR at 104013.910 ns: STATUS reads 0x0000000d: NODATA_HIT is 0, but gate 0 of tile 2 (dropped at beat 137) has counts with no surviving shot under its own SHOTS of 200
+
+``settings_edge`` commits 30, 110 and 5 cycles after the first beat of a
+tile that follows two dropped tiles (1 and 1, 64 and 2, 300 and 1 beats),
+and each tile must keep the set it started on. ``dropped_shots`` sends the
+dropped tile of the fault with ret_ready held low. The sign-off allows
+twelve bench runs, so the commit and empty tests now run inside the overlap
+run.
+
+A zero-delay simulation can't reach the two reset faults, so
+``scripts/check_reset_assertion.py`` (``make reset-assertion``) reads the
+RTL as synthesis does, in functional mode, and fails any pclk flop that
+takes a flop cleared at once by core_rst_n (R1), and any flop at or behind a
+coefficient SRAM input that is cleared at once by core_rst_n (R2). On the
+RTL before the mend it failed 40 flops (R1 19, R2 21). On the mended RTL::
+
+    INFO  R1 on 36 of 41 pclk flops, synchronizer first stages exempt: 5, ports core_rst_n
+    INFO  R2 on 21 flops at and behind 2 cells of RM_IHPSG13_1P_64x64_c2_bm_bist
+    RESET ASSERTION PASS: 36 pclk flops and 21 SRAM-side flops
+
+``make reset-assertion-bad`` runs it on a small case in
+``tests/cases/reset_assertion`` and sees both rules fail. R1 covers
+core_rst_n only. With presetn added it also flags the command holding
+flops, which is expected, since presetn drops the access it cuts.
+
+The function sign-off on the mended RTL at 18b355e
+(``signoff run --only lock,design,bench,mutants,coverage,crossings``, four
+threads) passed lock, design, bench (with both new runs), coverage and
+mutants, and failed only on the five pending rows that these runs had
+replaced, which then went. Crossings needs the routed database and did not
+run. Figures: pixel_cycles 128, latency_cycles 1024, as before.
+
+The mutant check left seven survivors. Five are the ones answered in
+``03_testbench_and_mutants.rst`` at new line numbers. Two are in the new
+logic:
+
+- ``rgs_staging.sv:316`` (capture_first true at index 0 of any gate) reads N
+  and beat_settings from the queue's copy at every pixel start. The copy
+  changes only at the next tile's gate-0 handover, which comes after the
+  current tile's last index-0 read of gate 7, so this changes no port.
+- ``rgs_ingest.sv:92`` (after_last follows hist_last in every cycle, valid or
+  not) shows when hist_last is low in idle cycles between tiles and a commit
+  completes in the gap. The bench never did that, and a test for it is
+  listed below.
+
+Layout runs K3 and KF3
+----------------------
+
+Both revisions were started from a fresh clone of 5eb0180 with no build
+folder, at eight threads each, the base with ``REVISIONS=base
+SIGNOFF_ARGS=--record make signoff`` on cores 0 to 7 and the final revision
+with ``make final-source`` and ``make BUILD=build/final ... ECO_ROUNDS=7
+gds`` on cores 8 to 14. The flow is release 1.1's with the port stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - K3 setup WNS / TNS (ns)
+     - K3 fast hold (ns)
+     - K3 utilization
+     - KF3 setup WNS / TNS (ns)
+     - KF3 fast hold (ns)
+     - KF3 utilization
+   * - placement
+     - +0.022 / 0.000
+     - \-
+     - 48.3%
+     - +0.019 / 0.000
+     - \-
+     - \-
+   * - clock tree
+     - -0.035 / -0.053
+     - +0.080
+     - 51.6%
+     - +0.006 / 0.000
+     - +0.089
+     - 55.0%
+   * - skew stage (global routes, before repair)
+     - -3.247 / -499.375
+     - -0.022
+     - \-
+     - -3.497 / -766.267
+     - +0.017
+     - \-
+   * - global route, after repair
+     - -0.250 / -0.907
+     - +0.072
+     - 53.1%
+     - -0.803 / -3.148
+     - +0.055
+     - 56.9%
+
+Overflow is 0 on both. K2 read +0.074 ns at global route and KF2 -0.062 ns,
+so both revisions lost setup with the new netlist. The worst paths of both
+run from a merge's peak buffer to the peak engine's field sums, through one
+small merge gate that drives the long net east to the peak column::
+
+         2    0.097    1.461    1.234    5.320 ^ u_merge[2].cell_174/Y (sg13g2_o21ai_1)
+         1    0.087    0.633    0.957    6.276 v u_peak.cell_28298/Y (sg13g2_nand2_2)
+                                        -0.250   slack (VIOLATED)    (K3)
+
+         3    0.153    2.276    1.824    6.793 ^ u_merge[2].cell_916/Y (sg13g2_o21ai_1)
+                                        -0.803   slack (VIOLATED)    (KF3)
+
+The global route's repair started from -3.635 ns on 1,703 endpoints (K3)
+and stalled at -0.417 ns for some hundred iterations on a lane divider
+before it reached -0.250 ns. The gate above was left at drive 1 with 1.5 to
+2.3 ns of slew. These are the merge cells outside their channels that
+``signoff/pending`` already lists (own:merge_cells), and sizing that gate is
+work the ECO rounds' repair does, so both routes were let run.
+
+Pictures: ``layout_grt_k3.png`` and ``layout_grt_kf3.png`` (cells by unit at
+global route).
+
+What was not run
+----------------
+
+- Detailed route, the ECO rounds, the port stage, finish, GDS and sign-off
+  of both revisions. They are run next from these build folders.
+- The crossings check, which needs a routed database.
+- A bench test with hist_last low in idle cycles and a commit completing
+  between two tiles, for the survivor at ``rgs_ingest.sv:92``.

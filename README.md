@@ -12,6 +12,21 @@ gating.
 
 ## Targets and measured results
 
+The RTL has changed since every layout below was built. Three faults at the
+ports are mended at 5eb0180: a tile could take a set committed after its
+first beat was taken, a core reset could hang an APB access that waited on
+the core, and a core reset could tear a factor write in the coefficient
+SRAMs (runs/15_settings_and_reset_mends.rst). On the mended RTL the
+function sign-off (`signoff run --only lock,design,bench,mutants,coverage`
+at 18b355e) passes with the two new bench runs, at 128 cycles a pixel and
+1,024 cycles of latency, and the reset assertion check passes. The layouts
+of the mended RTL, K3 (base) and KF3 (final revision), were started from a
+fresh clone of 5eb0180. At global route K3 reads -0.250 ns of setup and KF3
+-0.803 ns, both with no overflow, and both were in detailed route when this
+was written. No layout of the mended RTL has been signed off. The tables
+below describe release 1.0 (ac67e72) and the runs K2 and KF2, all built from
+the RTL before the mends.
+
 The base revision is signed off from a clean checkout: run K1,
 `REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make signoff` in a fresh
 clone of commit ac67e72 with no build folder (runs/09_clean_checkout.rst),
