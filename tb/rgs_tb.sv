@@ -211,6 +211,7 @@ module rgs_tb;
   int plan_source [MAX_TILES];
   int plan_set [MAX_TILES];
   bit plan_commit [MAX_TILES];
+  bit plan_gap [MAX_TILES];
   longint plan_first_cycle [MAX_TILES];
   longint plan_last_cycle [MAX_TILES];
   int beat_tile [MAX_BEATS];
@@ -518,6 +519,7 @@ module rgs_tb;
         plan_set[tile] = empty_set;
       end
       plan_commit[tile] = tile == 0 || plan_set[tile] != plan_set[tile - 1];
+      plan_gap[tile] = 1'b0;
       for (int index = plan_first[tile]; index <= plan_last[tile]; index++) begin
         beat_tile[index] = tile;
       end
@@ -555,6 +557,7 @@ module rgs_tb;
   int ready_low_burst = 1;
   int ready_low_left = 0;
   bit ready_hold_low = 1'b0;
+  bit idle_last_low = 1'b0;
   bit count_stalls = 1'b0;
   longint stall_cycles = 0;
   longint last_accept_cycle = 0;
@@ -721,7 +724,7 @@ module rgs_tb;
     end else begin
       noise = random_word();
       hist_valid = 1'b0;
-      hist_last = noise[7];
+      hist_last = noise[7] && !idle_last_low;
       hist_data = {noise[15:0], random_word()};
     end
 
@@ -1132,7 +1135,8 @@ module rgs_tb;
     end
   endtask
 
-  // Commits before every tile whose set differs, waiting for the COMMIT write before offering its first beat
+  // Commits before every tile whose set differs, waiting for the COMMIT write before offering its first beat.
+  // A tile marked in plan_gap gets its commit in an idle gap after the tile before it, with hist_last held low.
   task automatic run_plan(input int epoch, input bit mid_tile);
     forever begin
       while (plan_step < plan_count && !plan_commit[plan_step]) begin
@@ -1143,7 +1147,7 @@ module rgs_tb;
         break;
       end
       limit = plan_first[plan_step];
-      if (plan_step > 0 && mid_tile) begin
+      if (plan_step > 0 && mid_tile && !plan_gap[plan_step]) begin
         int previous;
         previous = plan_first[plan_step - 1];
         wait_cursor(previous + 1, epoch);
@@ -1154,7 +1158,9 @@ module rgs_tb;
       if (epoch != plan_epoch) begin
         return;
       end
+      idle_last_low = plan_gap[plan_step];
       commit_set(plan_set[plan_step]);
+      idle_last_low = 1'b0;
       if (epoch != plan_epoch) begin
         return;
       end
@@ -1483,10 +1489,20 @@ module rgs_tb;
 
   task automatic test_commit();
     int decoy;
+    int last;
     power_up(120.0);
     wait_core_up();
     start_case("commit", 1'b1);
     decoy = -1;
+
+    // The last tile's COMMIT completes in an idle gap before its first beat, so that tile must use the new set.
+    // hist_last stays low in the gap, because a block that samples it there misses the new set.
+    last = plan_count - 1;
+    if (!plan_commit[last]) begin
+      fail("bench: the last tile of commit has the same set as the tile before it");
+      return;
+    end
+    plan_gap[last] = 1'b1;
     fork
       begin
         // Settings written without a commit
@@ -1532,6 +1548,9 @@ module rgs_tb;
       end
     join_none
     stream_case(1'b1);
+    note($sformatf("tile %0d took its first beat %0d cycles after the last beat of tile %0d, on set %0d after set %0d",
+                   last, plan_first_cycle[last] - plan_last_cycle[last - 1], last - 1, plan_set[last],
+                   plan_set[last - 1]));
     clear_status();
   endtask
 
