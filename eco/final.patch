@@ -883,7 +883,7 @@
    localparam int FRAME_ERR = 0;
    localparam int NODATA_HIT = 1;
    localparam int CFG_VALID = 2;
-@@ -276,7 +280,7 @@
+@@ -277,7 +281,7 @@
  
    task automatic load_case(input string name);
      string folder;
@@ -892,7 +892,7 @@
      case_name = name;
      for (int index = 0; index < MAX_BEATS; index++) begin
        beat_words[index] = '0;
-@@ -545,6 +549,35 @@
+@@ -547,6 +551,35 @@
      return 14.0 * pclk_period + 4.0 * core_period;
    endfunction
  
@@ -928,7 +928,7 @@
    // Histogram driver and return monitor
    int cursor = 0;
    int limit = 0;
-@@ -640,6 +673,9 @@
+@@ -643,6 +676,9 @@
    endtask
  
    function automatic bit offer_beat();
@@ -938,7 +938,7 @@
      if (valid_gap_percent == 0) begin
        return 1'b1;
      end
-@@ -2038,6 +2074,68 @@
+@@ -2057,6 +2093,68 @@
      clear_status();
    endtask
  
@@ -1007,7 +1007,7 @@
    task automatic test_random();
      power_up(120.0);
      wait_core_up();
-@@ -2078,6 +2176,7 @@
+@@ -2097,6 +2195,7 @@
      for (int tile = 0; tile < MAX_TILES; tile++) begin
        plan_first_cycle[tile] = -1;
        plan_last_cycle[tile] = -1;
@@ -1015,7 +1015,7 @@
      end
      for (int index = 0; index < MAX_BEATS; index++) begin
        beat_tile[index] = -1;
-@@ -2112,11 +2211,16 @@
+@@ -2131,11 +2230,16 @@
          test_plain("seam", 0, 0);
          test_commit();
          test_plain("empty", 15, 10);

@@ -87,18 +87,33 @@ mutants, and failed only on the five pending rows that these runs had
 replaced, which then went. Crossings needs the routed database and did not
 run. Figures: pixel_cycles 128, latency_cycles 1024, as before.
 
-The mutant check left seven survivors. Five are the ones answered in
-``03_testbench_and_mutants.rst`` at new line numbers. Two are in the new
-logic:
+The mutant check of that run left seven survivors. Five are the ones
+answered in ``03_testbench_and_mutants.rst``, at new line numbers. Two are
+in the new logic:
 
 - ``rgs_staging.sv:316`` (capture_first true at index 0 of any gate) reads N
   and beat_settings from the queue's copy at every pixel start. The copy
-  changes only at the next tile's gate-0 handover, which comes after the
-  current tile's last index-0 read of gate 7, so this changes no port.
+  loads only at a non-dropped gate-0 handover, and the next tile's gate 0
+  needs 128 writes into SRAM 0 after this tile's gate 6 has freed it, while
+  this tile's last index-0 read (gate 7, pixel 7) is captured about 116
+  cycles after gate 6 ends. That margin of about 12 cycles holds by
+  structure, so this changes no port.
 - ``rgs_ingest.sv:92`` (after_last follows hist_last in every cycle, valid or
-  not) shows when hist_last is low in idle cycles between tiles and a commit
-  completes in the gap. The bench never did that, and a test for it is
-  listed below.
+  not) shows only when hist_last is low in idle cycles and a commit
+  completes in a gap between tiles. The bench drove random values in idle
+  cycles, so the mutant took the new set anyway. test_commit now commits
+  its last tile's set in a gap of 77 cycles with hist_last held low there.
+  On a copy of the RTL with this mutant, built with the sign-off's own
+  Verilator command, the commit run fails::
+
+      ERROR at 77854.376 ns: tile 3 return beat 0: expected 00000602ba0004908 (... range 1396 amplitude 18696), got 00000602b38002900 (... range 1383 amplitude 10496)
+
+The sign-off on the bench with that test (``--only
+lock,design,bench,mutants,coverage``, four threads) ends ``SIGNOFF PARTIAL
+rgs-base (not signed off): 5 passed``: bench 16 of 16 items, coverage 5 of
+5, mutants 28 of 30 caught and 16 of 20 in control, and the after_last
+mutant is reported caught by the overlap run. Its six survivors are the five
+above and ``rgs_staging.sv:316``.
 
 Layout runs K3 and KF3
 ----------------------
@@ -176,5 +191,3 @@ What was not run
 - Detailed route, the ECO rounds, the port stage, finish, GDS and sign-off
   of both revisions. They are run next from these build folders.
 - The crossings check, which needs a routed database.
-- A bench test with hist_last low in idle cycles and a commit completing
-  between two tiles, for the survivor at ``rgs_ingest.sv:92``.
