@@ -182,6 +182,15 @@ before it reached -0.250 ns. The gate above was left at drive 1 with 1.5 to
 ``signoff/pending`` already lists (own:merge_cells), and sizing that gate is
 work the ECO rounds' repair does, so both routes were let run.
 
+Over all clk_core sinks with the SRAM clock pins, ``scripts/clock_correlation.tcl``
+on the global routes at the slow corner reads K3 at 2.253 to 2.493 ns (skew
+0.240 ns, 10,728 sinks) and KF3 at 2.547 to 2.781 ns (skew 0.234 ns, 11,405
+sinks), against K2's 2.248 to 2.466 ns and KF2's 2.775 ns latest. The typical
+and fast corners were not read at this stage. The floorplan check on K3's
+placement passes every item and counts 2,105 merge cells outside their
+channels (1,900 on K1's placement), and ``signoff run --early`` on it passes
+sdc, constrained and exceptions.
+
 Pictures: ``layout_grt_k3.png`` and ``layout_grt_kf3.png`` (cells by unit at
 global route).
 
