@@ -314,7 +314,7 @@ Their places are in the pin tables above.
 
 The files are in constraints/. scan_en puts every flop into shift and opens
 every clock gate through its test enable. In capture the clock gates follow
-their functional enables again. test_mode takes the three reset synchronizers
+their functional enables again. test_mode takes the four reset synchronizers
 out of the path, so core_rst_n and presetn reach the flops directly in both
 scan modes. The tester must hold both resets high through shift and capture,
 because a low reset clears the flops that are being loaded or captured. The
