@@ -275,8 +275,9 @@ Scan and test modes
 
 Every flop is a scan flop, and the flops are stitched into eight chains after
 global placement (Floorplan, Scan). Chains 0 to 6 shift on clk_core and
-chain 7 on pclk. At placement run P12 in the present outline, chains 0 to 6
-held 1,482 or 1,483 flops each and chain 7 held 433, 10,810 scan flops in all.
+chain 7 on pclk. At the placement of run K3 (the base from 5eb0180), chains 0
+to 6 held 1,530 or 1,531 flops each and chain 7 held 433, 11,149 scan flops in
+all.
 The counts can move slightly with each placement, and the build's chain
 report (``place_chains.txt``) gives those of its database. The two stages of
 a synchronizer are adjacent on their chain, and no chain ends on a first
