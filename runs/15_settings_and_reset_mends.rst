@@ -185,8 +185,9 @@ work the ECO rounds' repair does, so both routes were let run.
 Over all clk_core sinks with the SRAM clock pins, ``scripts/clock_correlation.tcl``
 on the global routes at the slow corner reads K3 at 2.253 to 2.493 ns (skew
 0.240 ns, 10,728 sinks) and KF3 at 2.547 to 2.781 ns (skew 0.234 ns, 11,405
-sinks), against K2's 2.248 to 2.466 ns and KF2's 2.775 ns latest. The typical
-and fast corners were not read at this stage. The floorplan check on K3's
+sinks), against K2's 2.248 to 2.466 ns and KF2's 2.775 ns latest. At the
+typical and fast corners K3 reads skew 0.168 and 0.144 ns (latest 1.599 and
+1.106 ns) and KF3 0.202 and 0.159 ns (latest 1.815 and 1.277 ns). The floorplan check on K3's
 placement passes every item and counts 2,105 merge cells outside their
 channels (1,900 on K1's placement), and ``signoff run --early`` on it passes
 sdc, constrained and exceptions.
