@@ -195,6 +195,31 @@ sdc, constrained and exceptions.
 Pictures: ``layout_grt_k3.png`` and ``layout_grt_kf3.png`` (cells by unit at
 global route).
 
+K3's detailed route took 2 h 0 min at eight threads on eight cores (18:45
+to 20:45), with no router violations after the main iterations and three
+antenna rounds, the last with no net over the ratio. ECO round 1's clock
+window check on the extracted route passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K3 routed and extracted
+     - earliest to latest (ns)
+     - skew (ns)
+   * - slow
+     - 2.180 to 2.486
+     - 0.307
+   * - typical
+     - 1.380 to 1.600
+     - 0.220
+   * - fast
+     - 0.939 to 1.120
+     - 0.181
+
+It reads setup -0.280 ns (TNS -2.946 ns) and fast hold -0.022 ns, against
+K2's -0.285 and -0.041 ns at the same point, and round 1 went on to repair
+them.
+
 What was not run
 ----------------
 

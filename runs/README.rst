@@ -852,6 +852,16 @@ changed, as their record says.
      - \-
      - 1,756,504
      - 56.9%
+   * - K3R
+     - K3 routed, base
+     - detailed route (extracted)
+     - -0.280
+     - -2.946
+     - -0.022
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
