@@ -386,9 +386,12 @@ foreach inst [$block getInsts] {
 
 # Guides for every net
 # The router keeps the wires that are left and routes the rest along the new
-# guides.
+# guides. A few gcells may stay one track over, as five did round the peak
+# engine's repair buffers in the final revision's first round (runs/15), and
+# the detailed route then clears them or reports them as violations.
 set_layer_adjustments
-global_route -congestion_iterations 50
+file delete -force $reports/${round_name}_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/${round_name}_congestion.rpt
 
 # Route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -409,18 +412,24 @@ while {[check_antennas -report_file $reports/${round_name}_antennas.txt] && $rou
 }
 set antenna_nets [check_antennas -report_file $reports/${round_name}_antennas.txt]
 
-set violations 0
-if {[file exists $reports/${round_name}_drc.rpt]} {
-  set file [open $reports/${round_name}_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
+proc count_markers {path} {
+  set count 0
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
     }
+    close $file
   }
-  close $file
+  return $count
 }
+set violations [count_markers $reports/${round_name}_drc.rpt]
+set congested [count_markers $reports/${round_name}_congestion.rpt]
 set file [open $reports/${round_name}_summary.txt w]
 puts $file "nets routed again $changed"
+puts $file "gcells over capacity in the global route $congested"
 puts $file "router violations $violations"
 puts $file "antenna rounds $round, nets still over the ratio $antenna_nets"
 close $file

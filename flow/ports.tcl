@@ -158,7 +158,7 @@ puts "ports: $changed nets to route again"
 
 # Route, and antennas on the new wires, as in the ECO rounds
 set_layer_adjustments
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/ports_congestion.rpt
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
