@@ -386,9 +386,9 @@ foreach inst [$block getInsts] {
 
 # Guides for every net
 # The router keeps the wires that are left and routes the rest along the new
-# guides. A few gcells may stay one track over, as five did round the peak
-# engine's repair buffers in the final revision's first round (runs/15), and
-# the detailed route then clears them or reports them as violations.
+# guides. A few gcells may stay one track over, as five did in the peak
+# engine's column in the final revision's first round (runs/15), and the
+# detailed route then clears them or reports them as violations.
 set_layer_adjustments
 file delete -force $reports/${round_name}_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/${round_name}_congestion.rpt
