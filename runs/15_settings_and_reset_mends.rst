@@ -220,6 +220,47 @@ It reads setup -0.280 ns (TNS -2.946 ns) and fast hold -0.022 ns, against
 K2's -0.285 and -0.041 ns at the same point, and round 1 went on to repair
 them.
 
+KF3's detailed route, started again at 18:59 after a first start had been
+stopped, took 2 h 0 min at eight threads on seven cores, with no router
+violations and two antenna rounds. Its clock window check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - KF3 routed and extracted
+     - earliest to latest (ns)
+     - skew (ns)
+   * - slow
+     - 2.405 to 2.701
+     - 0.296
+   * - typical
+     - 1.541 to 1.767
+     - 0.225
+   * - fast
+     - 1.060 to 1.240
+     - 0.180
+
+KF3's first ECO round read setup -0.821 ns (TNS -5.401 ns) and fast hold
++0.038 ns, repaired 58 endpoints and 23 hold paths, and then stopped in its
+global route for guides::
+
+    eco: 791 nets to route again
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The same round, run again in a scratch copy of the flow up to that global
+route with a congestion report, found five gcells one track over, all in
+the peak engine's column between (2,001, 288) and (2,030, 317) um::
+
+    violation type: Horizontal congestion
+        srcs: net:_62685_ net:_62686_ net:_62692_
+        comment: capacity:2 usage:3 overflow:1
+
+A detailed route clears an overflow of one track in a few gcells, so the ECO
+rounds and the port stage now accept such a global route, report the gcells,
+and count them in each round's summary (a3c05ad). The change to
+``flow/eco.tcl`` makes K3's first round, which ran before it, run again.
+KF3's round 1 was started again at 21:13 with it.
+
 What was not run
 ----------------
 

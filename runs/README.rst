@@ -862,6 +862,16 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - KF3R
+     - KF3 routed, final revision
+     - detailed route (extracted)
+     - -0.821
+     - -5.401
+     - +0.038
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
