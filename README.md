@@ -22,8 +22,12 @@ at 18b355e) passes with the two new bench runs, at 128 cycles a pixel and
 1,024 cycles of latency, and the reset assertion check passes. The layouts
 of the mended RTL, K3 (base) and KF3 (final revision), were started from a
 fresh clone of 5eb0180. At global route K3 reads -0.250 ns of setup and KF3
--0.803 ns, both with no overflow, and both were in detailed route when this
-was written. No layout of the mended RTL has been signed off. The tables
+-0.803 ns, both with no overflow. Both routed with no router violations, and
+their extracted clocks are inside the ECO rounds' window at every corner
+(skew 0.307 / 0.220 / 0.181 ns and 0.296 / 0.225 / 0.180 ns, latest 2.486
+and 2.701 ns at the slow corner). Their ECO rounds, port stage, finish and
+sign-off are still to run (runs/15). No layout of the mended RTL has been
+signed off. The tables
 below describe release 1.0 (ac67e72) and the runs K2 and KF2, all built from
 the RTL before the mends.
 
