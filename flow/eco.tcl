@@ -388,7 +388,8 @@ foreach inst [$block getInsts] {
 # The router keeps the wires that are left and routes the rest along the new
 # guides. A few gcells may stay one track over, as five did in the peak
 # engine's column in the final revision's first round (runs/15), and the
-# detailed route then clears them or reports them as violations.
+# detailed route then clears them or reports them as violations. The antenna
+# repair below routes those guides again, so it accepts them too.
 set_layer_adjustments
 file delete -force $reports/${round_name}_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/${round_name}_congestion.rpt
@@ -405,7 +406,7 @@ set round 0
 while {[check_antennas -report_file $reports/${round_name}_antennas.txt] && $round < 5} {
   incr round
   remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 10
+  repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

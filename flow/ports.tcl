@@ -168,7 +168,7 @@ set round 0
 while {[check_antennas -report_file $reports/ports_antennas.txt] && $round < 5} {
   incr round
   remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 10
+  repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args
