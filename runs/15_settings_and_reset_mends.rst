@@ -257,9 +257,20 @@ the peak engine's column between (2,001, 288) and (2,030, 317) um::
 
 A detailed route clears an overflow of one track in a few gcells, so the ECO
 rounds and the port stage now accept such a global route, report the gcells,
-and count them in each round's summary (a3c05ad). The change to
-``flow/eco.tcl`` makes K3's first round, which ran before it, run again.
-KF3's round 1 was started again at 21:13 with it.
+and count them in each round's summary (a3c05ad). KF3's round 1 was started
+again with it. Its detailed route went from 3,725 violations to 0, and the
+antenna check then found 15 nets. The antenna repair routed the guides
+again, marked them congested once more, and the router refused them::
+
+    [INFO ANT-0002] Found 15 net violations.
+    [ERROR DRT-0352] Input route guides are congested.
+
+``repair_antennas`` takes ``-allow_congestion`` as well, so the antenna loops
+of the ECO rounds and the port stage now pass it (46095a3). K3's round 1 had
+finished before these changes, with 615 nets routed again, no router
+violations and one net still over the antenna ratio after five rounds. Both
+changes to ``flow/eco.tcl`` make that round run again, and both revisions'
+first rounds were started again at 21:45 on 46095a3.
 
 What was not run
 ----------------
