@@ -270,7 +270,11 @@ of the ECO rounds and the port stage now pass it (46095a3). K3's round 1 had
 finished before these changes, with 615 nets routed again, no router
 violations and one net still over the antenna ratio after five rounds. Both
 changes to ``flow/eco.tcl`` make that round run again, and both revisions'
-first rounds were started again at 21:45 on 46095a3.
+first rounds were started again at 21:45 on 46095a3. In KF3's, the first
+detailed route again ended with 0 violations and the antenna check with 15
+nets, and after ``repair_antennas -allow_congestion`` the router took the
+guides and began its antenna pass (``DRT-0194 Start detail routing``, no
+DRT-0352). Neither round had finished when these runs were stopped.
 
 What was not run
 ----------------
