@@ -75,53 +75,43 @@ Either clock may stop while the other runs. Tiles stream without pclk, and
 ID, STATUS reads and the settings registers answer without clk_core. An
 access that needs the core waits until clk_core runs.
 
-The figures below are from the signed-off base, final database F5 and its
-sign-off S5 (runs/07_closure_outline.rst), which the clean-checkout run K1
-rebuilt byte for byte and signed off again (runs/09_clean_checkout.rst),
-over all 10,389 clk_core sinks,
+The figures below are from the signed-off base of the current RTL, run K3
+(runs/15_settings_and_reset_mends.rst), over all 10,728 clk_core sinks,
 SRAM clock pins included, with ``scripts/check_clock.tcl`` in a session with
 one corner loaded, on the flow's extraction under the functional
-constraints. The port registers are the 115 flops named above.
+constraints. The port registers are the 116 flops named above.
 
-.. list-table:: clk_core insertion of the base, run F5 (ns)
+.. list-table:: clk_core insertion of the base, run K3 (ns)
    :header-rows: 1
 
    * - corner
      - port registers, mean (range)
      - latest sink
      - skew over all sinks
-     - timing model, clk_core insertion
    * - slow
-     - 2.152 (2.045 to 2.216)
-     - 2.494
-     - 0.682
-     - 2.208
+     - 2.329 (2.281 to 2.380)
+     - 2.477
+     - 0.317
    * - typical
-     - 1.387 (1.305 to 1.420)
-     - 1.661
-     - 0.503
-     - 1.489
+     - 1.488 (1.430 to 1.529)
+     - 1.587
+     - 0.207
    * - fast
-     - 0.956 (0.891 to 0.992)
-     - 1.178
-     - 0.394
-     - 1.073
+     - 1.028 (0.971 to 1.068)
+     - 1.107
+     - 0.167
 
 The neighbours should balance their port flops to the mean at the port
-registers. The last column is the insertion that ``make views`` wrote into
-the Liberty model of each corner from the same database; the models carry
-no derate, while the first three columns are taken under the functional
-constraints' 5% derates, so the two should not be compared directly. The
-slow corner's spread over all sinks, 0.682 ns, is over the 0.6 ns of the
-clock targets and stands as an open item of the base (the sign-off's own
-clock items pass, with a clock_skew figure of 0.649 ns and a port skew of
-0.361 ns at the slow corner). The earliest sinks are gain delay-line and
-settings registers near the trunk, the latest the merges' registers east of
-the bank column.
+registers. All three corners are inside the clock targets. The sign-off's
+clock items pass on the same database, with a clock_skew figure of
+0.506 ns and a port skew of 0.094 ns at the slow corner. ``make views``
+has not been run on K3, so its Liberty models' insertion is not given
+here; release 1.0's base models read 2.208, 1.489 and 1.073 ns.
 
-The final revision's tree is later and wider. Its figures, from its final
-database FF7 (runs/08_final_revision.rst) over all 11,066 clk_core sinks with
-the same check:
+The final revision of the current RTL has no signed-off layout yet. The
+figures below are release 1.0's, of the RTL before the mends of
+runs/15, from its final database FF7 (runs/08_final_revision.rst) over all
+11,066 clk_core sinks with the same check. Its tree is later and wider:
 
 .. list-table:: clk_core insertion of the final revision, run FF7 (ns)
    :header-rows: 1
@@ -147,7 +137,7 @@ the same check:
      - 0.615
      - 1.360
 
-Its port registers sit about 0.35 ns (slow) later than the base's, so a top
+Its port registers sit about 0.35 ns (slow) later than release 1.0's base (2.152 ns), so a top
 level that takes the final revision must balance to these figures and not
 the base's. The latest sink at the slow corner is over the 3.0 ns of the
 clock targets, and the skew is over 0.6 ns at every corner: both stand as
@@ -254,7 +244,9 @@ block's registers, which they compute with procedures of the sign-off tool
 installed, and the top level should keep its own constraints for the block's
 ports.
 
-The base's views were written from F5 by ``make views`` and every step
+The views below are release 1.0's, of the RTL before the mends of
+runs/15; ``make views`` has not been run on K3. The base's views were
+written from F5 by ``make views`` and every step
 passed (``VIEWS PASS``): the abstract reads back into OpenROAD as a
 2,548.8 x 1,699.2 um block with 230 pins and nothing on TopMetal2, the
 netlist reads into Yosys with no warning, and the LEF's size and pins match
@@ -327,9 +319,10 @@ way. In functional mode the scan ports carry no data and get 3.0 ns.
 writes the netlist, traces every chain from scan_in to scan_out, and shifts a
 pattern through all eight chains at 25 MHz in a gate-level simulation with
 the kit's cell models. The check passes when each chain delivers the pattern
-after exactly its traced length. On the signed-off base (F5, run S5's own
-checks) it passed with all eight chains (1,482 or 1,483 flops on chains 0
-to 6, 433 on chain 7), 10,810 flops and 1,739 cycles. ``make scan-shift-bad`` cuts
+after exactly its traced length. On the signed-off base of the current
+RTL (K3's own checks) it passed with all eight chains (1,531 flops on
+chains 0 to 5, 1,530 on chain 6, 433 on chain 7), 11,149 flops and 1,787
+cycles. ``make scan-shift-bad`` cuts
 chain 3 open and must fail.
 
 Revisions

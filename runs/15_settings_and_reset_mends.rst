@@ -276,9 +276,241 @@ nets, and after ``repair_antennas -allow_congestion`` the router took the
 guides and began its antenna pass (``DRT-0194 Start detail routing``, no
 DRT-0352). Neither round had finished when these runs were stopped.
 
-What was not run
-----------------
+K3: ECO rounds, port stage and sign-off
+---------------------------------------
 
-- Detailed route, the ECO rounds, the port stage, finish, GDS and sign-off
-  of both revisions. They are run next from these build folders.
-- The crossings check, which needs a routed database.
+Both first rounds ran again from 22:31 on e73507d, whose flow scripts are
+46095a3's, in the same build folders, eight threads each (base on cores 0
+to 7, final revision on 8 to 14). K3's four rounds took 25 to 30 minutes
+each. Its round 1 repeated the earlier round 1 (615 nets routed again, one
+net over the antenna ratio after five rounds). Each round's figures, read
+by the next round on its own extraction, and the finish stage's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K3
+     - setup WNS / TNS, slow (ns)
+     - hold, fast (ns)
+     - nets routed again
+   * - routed, before round 1
+     - -0.280 / -2.946
+     - -0.022
+     - \-
+   * - after round 1
+     - +0.029 / 0
+     - +0.054
+     - 615
+   * - after round 2
+     - -0.091 / -0.173
+     - +0.060
+     - 270
+   * - after round 3
+     - -0.078 / -0.087
+     - +0.064
+     - 87
+   * - after round 4 and the port stage (finish)
+     - +0.087 / 0
+     - +0.064 (slow +0.169)
+     - 73 and 4
+
+Rounds 2 and 3 each repaired to their margin on their own reading and came
+out worse once routed and extracted: the cause is in the next section.
+Round 4 only buffers drivers over a slew or capacitance limit. It put an
+sg13g2_buf_8 after five of the earlier rounds' own fanout buffers, for
+example ``eco: net37048 gets eco4_slew_buffer_0 after fanout37048``, and
+with the port stage the worst path went from -0.078 to +0.087 ns. The port stage buffered
+two ports (``port buffers 2``, 4 nets routed again, no router violation, no
+antenna net). The finish stage read the worst path inside the peak engine::
+
+    Startpoint: u_peak.window[67]$_DFF_PN0_
+    Endpoint: u_peak.pair[67]$_DFF_PN0_
+                                         0.087   slack (MET)
+    standard cell area 1642099 um2, row area 3086538 um2, utilization 53.2%
+
+The clock check on the final database, over all 10,728 clk_core sinks with
+the SRAM clock pins, passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K3 final database
+     - earliest to latest (ns)
+     - skew (ns)
+     - port registers, mean (ns)
+   * - slow
+     - 2.159 to 2.477
+     - 0.317
+     - 2.329 (2.281 to 2.380)
+   * - typical
+     - 1.380 to 1.587
+     - 0.207
+     - 1.488 (1.430 to 1.529)
+   * - fast
+     - 0.941 to 1.107
+     - 0.167
+     - 1.028 (0.971 to 1.068)
+
+Typical clock-pin slew is 77 ps at most, with no pin over 150 ps.
+
+The sign-off run in ``make signoff`` printed::
+
+    PASS  crossings    12 of 12 items passed, 179 s
+    PASS  slack        57 of 57 items passed, 384 s
+    PASS  lvs          12 of 12 items passed, 832 s
+    PASS  drc          3 of 3 items passed, 2443 s
+    SIGNOFF PASS rgs-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Crossings, which had not run on the mended RTL before, passes on the routed
+database. The lock item was not applicable because the clone had no locked
+copy of the limits beside it (``there is no ../shared/lock``). In a run of
+its own from the working copy, whose limits file is identical to the
+clone's, ``signoff run signoff/rgs.toml --only lock`` passed (2 of 2
+items). Recorded figures (runs/signoff.csv): setup +0.086948 ns, hold
++0.063502 ns, 86,570 cells, 1,642,100 um2 of cells, 5.714 m of wire, and
+121.9 mW on the workload run (clock 52.0 mW, sequential 55.4 mW, SRAMs
+8.6 mW), against 103.4 mW for release 1.0's base. The power increase was
+not analysed.
+
+The project's own checks in the same ``make signoff`` ended
+``signoff: 17 passed, 1 failed``. The failing step is the floorplan check
+on the final database, on two items:
+
+- ``utilization  53.2% (1642099 um2 of cells in 3086538 um2 of rows),
+  outside 52.0% +/- 1.0``. K2 read 51.9%; the mends' 339 flops and two
+  clock gates, in the frozen outline, take the base over. It is listed in
+  ``signoff/pending`` (own:utilization).
+- ``merge_cells  2108 merge cells outside their channel and west mouth``,
+  already listed (own:merge_cells).
+
+Every other own step passed, the bad inputs failing as they must: the clock
+check at three corners, the scan shift through all eight chains (11,149
+scan flops, 1,787 cycles), the port, floorplan, clock, GDS and scan bad
+inputs. The routed layout is ``layout_routed_k3.png``.
+
+KF3: ECO rounds that diverged
+-----------------------------
+
+KF3's round 1 now finished: the global route for guides left five gcells
+one track over, the detailed route cleared them, and the antenna repair
+with ``-allow_congestion`` routed its two rounds clean. But the rounds'
+results moved away from their own readings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - KF3
+     - repair's own end, slow (ns)
+     - setup WNS / TNS after routing and extraction (ns)
+     - gcells over
+     - nets routed again
+   * - routed, before round 1
+     - \-
+     - -0.821 / -5.401
+     - \-
+     - \-
+   * - round 1
+     - +0.047
+     - -1.369 / -162.126
+     - 5
+     - 791
+   * - round 2
+     - +0.039
+     - -1.496 / -48.582
+     - 10
+     - 648
+   * - round 3
+     - -0.210
+     - -2.340 / -31.205
+     - 7
+     - 754
+
+The run was stopped in round 4. Two paths read on the extracted results
+(a script in a scratch folder printed each path's nets with their pin box
+and the extracted timing):
+
+- After round 1, ``u_merge[1].accumulator[32]`` at -1.369 ns: the path
+  runs through ``fanout39943`` (sg13g2_buf_1), which round 1's
+  repair put on a net whose nine loads span 1,097 um
+  (758, 1022 to 1541, 1336 um); its output slew is 2.299 ns.
+- After round 3, ``u_peak.low_half[100]`` at -2.340 ns:
+  ``u_peak.cell_20451`` (sg13g2_o21ai_1) drives 0.082 pF with 1.3 ns of
+  slew on a net whose two pins are 57 um apart, in the gcells that round 1
+  found over capacity (2,002 to 2,010, 274 to 323 um), and ``place22713``
+  (sg13g2_buf_8) drives loads 1,142 um apart.
+
+The rounds' log shows why the repair did not see either::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The resizer keeps a parasitics source of its own, and ``read_spef`` does not
+set one. Every net that a round's repair created or changed was therefore
+timed on the wire load model, which here means no wire at all, while the
+nets it left kept their extracted values. A buffer on a 1 mm net looked free,
+and the repair stopped where its own reading reached its margin. The routed
+result then showed the wires. The rounds have read their parasitics this way
+since they were written, so every earlier round repaired the same way (K2's
+read -0.376 ns after round 1 from -0.285 ns before it); the base's smaller
+changes let its rounds come back, the final revision's did not. In addition, ``detailed_placement`` in each round could
+move every cell but the clock tree's, so that 600 to 800 nets a round were
+routed again, all of them on wires that no repair had seen, many through
+the peak engine's crowded column.
+
+Trial EX1 ran KF3's round 1 again from its routed database in a scratch
+copy of the flow (seven threads), with two changes to ``flow/eco.tcl``.
+Just before the repair, ``estimate_parasitics -placement`` sets the
+resizer's source, with the layer values fitted to the extraction, and the
+extracted parasitics are read again over it, so that unchanged nets keep
+their extracted values and changed nets get the placement estimate (the
+estimate read first and the SPEF at the start of the script stopped the
+repair with ``EST-0104 inconsistent parasitics state``, since the filler
+removal came between). Around ``detailed_placement`` every cell that the
+repair did not add or resize is held in place, so that only new and resized
+cells move. The round printed no EST-0027, held 108,962 cells in place and
+routed 243 nets again (791 before), with three gcells over in its global
+route and no router violation. Its repair read +0.081 ns at its end, on its
+own parasitics, but after routing and extraction the round read::
+
+    slow  setup WNS  -1.293 ns  TNS   -47.729 ns
+    fast  hold  WNS   0.011 ns
+
+The worst path, to ``u_peak.y_right[36]``, read +0.634 ns on the placement
+estimate of the same routed database and -1.293 ns on its extraction. It
+runs from ``u_peak.arrival_tag[0]`` down a chain of placement buffers
+whose nets run 200 to 350 um north and south along the peak engine's west
+edge, beside the bank column, where the merges' nets enter the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - pins
+     - span of its pins (um)
+     - extracted load (pF)
+     - slew (ns)
+   * - place34767 (sg13g2_buf_2)
+     - 3
+     - 349
+     - 0.159
+     - 0.513
+   * - fanout39952 (sg13g2_buf_1, added by round 1)
+     - 9
+     - 333
+     - 0.182
+     - 1.148
+   * - place34766 (sg13g2_buf_2)
+     - 9
+     - 340
+     - 0.249
+     - 0.794
+
+place34767's three pins stand in a line 349 um long, and its net carries
+0.46 fF a micron of that length against about 0.19 fF for a direct route,
+so the router took it far round; the nine-pin nets carry 0.55 and 0.73 fF
+a micron of their span. The gcells
+over capacity of every KF3 round lie in the same column (2,001 to 2,030 um
+east). So the estimate is not the only fault: in the peak engine's west
+edge the nets that a round routes again find no direct tracks, because
+every other wire stays where it is. KF3's first detailed route, which routed
+every net at once, read -0.821 ns, close to its global route's -0.803 ns.
+

@@ -872,6 +872,86 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - K3E1
+     - K3, ECO round 1 (e73507d)
+     - ECO round 1 (extracted)
+     - +0.029
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K3E2
+     - K3, ECO round 2
+     - ECO round 2 (extracted)
+     - -0.091
+     - -0.173
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K3E3
+     - K3, ECO round 3
+     - ECO round 3 (extracted)
+     - -0.078
+     - -0.087
+     - +0.064
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K3F
+     - K3, ECO round 4 and the port stage, base
+     - final database (extracted)
+     - +0.087
+     - 0.000
+     - +0.064
+     - \-
+     - 0
+     - 1,642,099
+     - 53.2%
+   * - K3S
+     - sign-off of K3F (e73507d)
+     - sign-off, SIGNOFF PASS rgs-base
+     - +0.086948
+     - 0.000
+     - +0.063502
+     - \-
+     - 0
+     - 1,642,099
+     - 53.2%
+   * - KF3E1
+     - KF3, ECO round 1 (e73507d)
+     - ECO round 1 (extracted)
+     - -1.369
+     - -162.126
+     - +0.023
+     - 5 gcells
+     - 0
+     - \-
+     - \-
+   * - KF3E2
+     - KF3, ECO round 2
+     - ECO round 2 (extracted)
+     - -1.496
+     - -48.582
+     - +0.063
+     - 10 gcells
+     - 0
+     - \-
+     - \-
+   * - KF3E3
+     - KF3, ECO round 3, stopped after it
+     - ECO round 3 (extracted)
+     - -2.340
+     - -31.205
+     - +0.062
+     - 7 gcells
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured

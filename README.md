@@ -8,166 +8,68 @@ sends up to three returns per pixel to the packer. It is one flat block in IHP
 SG13G2 at 135 MHz with twelve SRAMs, registers on APB4, full scan and clock
 gating.
 
-![routed base, Metal2 to TopMetal1](runs/layout_routed.png)
+![routed base (K3), Metal2 to TopMetal1](runs/layout_routed_k3.png)
 
 ## Targets and measured results
 
-The RTL has changed since every layout below was built. Three faults at the
-ports are mended at 5eb0180: a tile could take a set committed after its
-first beat was taken, a core reset could hang an APB access that waited on
-the core, and a core reset could tear a factor write in the coefficient
-SRAMs (runs/15_settings_and_reset_mends.rst). On the mended RTL the
-function sign-off (`signoff run --only lock,design,bench,mutants,coverage`
-at 18b355e) passes with the two new bench runs, at 128 cycles a pixel and
-1,024 cycles of latency, and the reset assertion check passes. The layouts
-of the mended RTL, K3 (base) and KF3 (final revision), were started from a
-fresh clone of 5eb0180. At global route K3 reads -0.250 ns of setup and KF3
--0.803 ns, both with no overflow. Both routed with no router violations, and
-their extracted clocks are inside the ECO rounds' window at every corner
-(skew 0.307 / 0.220 / 0.181 ns and 0.296 / 0.225 / 0.180 ns, latest 2.486
-and 2.701 ns at the slow corner). Their ECO rounds, port stage, finish and
-sign-off are still to run (runs/15). No layout of the mended RTL has been
-signed off. The tables
-below describe release 1.0 (ac67e72) and the runs K2 and KF2, all built from
-the RTL before the mends.
-
-The base revision is signed off from a clean checkout: run K1,
+The base revision of the current RTL is signed off: run K3,
 `REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make signoff` in a fresh
-clone of commit ac67e72 with no build folder (runs/09_clean_checkout.rst),
-printed `SIGNOFF PASS rgs-base: 29 passed` in every mode (func, shift,
-capture) at every corner, DRC and LVS among them. Its flow rebuilt the final
-database and GDS byte for byte as F5's, which run S5 had signed off, and its
-figures are S5's. runs/signoff.csv holds K1's recorded figures (the same
-rows as S5's). Two of the project's own checks fail on the same database and
-stand in `signoff/pending`: the clock skew at the slow corner (0.682 ns
-against 0.6 ns) and the floorplan check's merge_cells item (1,901 merge
-cells outside their channels). K1's `make signoff` therefore ends
-`signoff: 13 passed, 2 failed`, and the base is not fully signed off
-against the project's own targets. The RTL is frozen (Specification, RTL
-freeze).
+clone of main, built to detailed route at 5eb0180 and through the ECO
+rounds, port stage, finish and sign-off at e73507d
+(runs/15_settings_and_reset_mends.rst). The commits between change, of the
+flow, only flow/eco.tcl and flow/ports.tcl, which the stages before the ECO
+rounds do not read; the whole run from one commit has not been made.
+printed `SIGNOFF PASS rgs-base: 28 passed` in every mode (func, shift,
+capture) at every corner, DRC, LVS and crossings among them. The clone had
+no locked copy of the limits beside it, so its lock item was not
+applicable; `signoff run signoff/rgs.toml --only lock` from the working
+copy, whose limits file is the same, passed 2 of 2 items. runs/signoff.csv
+holds K3's recorded figures. The project's own checks in the same run end
+`signoff: 17 passed, 1 failed`: the floorplan check on the final database
+fails on utilization (53.2% against 52% +/- 1) and merge cells (2,108
+outside their channels), both listed in `signoff/pending`.
 
-Release 1.0 is commit ac67e72. Its `make signoff`, run from a clean
-checkout once for each revision (`REVISIONS=base` as K1 and
-`REVISIONS=final` as KF1, in one fresh clone with no build folder), produced
-every figure in the tables below. Both revisions pass:
-
-- SIGNOFF PASS rgs-base, 29 checks (K1);
-- SIGNOFF PASS rgs-final, 30 checks (KF1);
-- the release bars on those databases: RLK1, 30 checks, and RLKF1, 31
-  checks, each with its record check passing.
-
-Outline, pins and pin order are identical in the two revisions (the final
-revision's frozen check, 5 of 5 items).
-
-Since release 1.0 the flow has changed, and the tables below still describe
-release 1.0, not the head of main. The estimates now use layer values fitted
-to the kit's extraction (runs/10_clock_correlation.rst), and the tree stage
-builds the clock structure of Floorplan, Clocking: a buffered trunk to one
-tap per clock region (or part of a region that a macro splits), clock-gate
-copies per region, SRAM clock leaves and tap trims. A stage of its own then
-trims the taps, gates and every leaf net on the global routes
-(runs/12_clock_skew_stage.rst). Over all clk_core sinks with the SRAM clock
-pins, at global route on the calibrated estimates and after routing on the
-extraction, the trials read as follows. E ran the scripts of f18f291 and F
-those of 16c706f.
-
-| revision | latest, slow (ns) | skew slow / typical / fast (ns) | setup WNS (ns) | fast hold WNS (ns) | overflow |
-|---|---|---|---|---|---|
-| base, E | 2.448 | 0.194 / 0.160 / 0.140 | +0.046 | -0.035 | 0 |
-| final revision, E | 2.772 | 0.228 / 0.185 / 0.165 | -0.311 | +0.033 | 0 |
-| final revision, F (second repair in global route) | 2.775 | 0.264 slow (typical and fast not read) | -0.062 | +0.051 | 0 |
-| base, E routed and extracted, before ECO | 2.395 | 0.294 / 0.215 / 0.174 | +0.032 | -0.026 | router violations 0 |
-| final revision, F routed and extracted, before ECO | 2.677 | 0.258 / 0.201 / 0.193 | -0.251 | +0.047 | router violations 0 |
-| base, release 1.0 read the same way | 2.728 | 0.762 / 0.532 / 0.440 | -0.179 | -0.018 | 0 |
-| final revision, release 1.0 read the same way | 3.203 | 0.915 / 0.650 / 0.475 | -0.542 | -0.011 | 0 |
-
-Both routed layouts meet the clock limits before any ECO round. The
-global-route estimate reads the base's routed skew 0.100 ns low at the slow
-corner, and the final revision's latest sink 98 ps late (runs/12). The base's E ran the global-route stage before its second repair
-was added, so it is a trial of the skew stage and not the head's own
-result.
-
-Every ECO round now starts with a clock window check (2.9 ns insertion,
-0.5 ns skew at every corner), and round 6's useful skew stays under the
-window's top (runs/13_eco_window_release_runs.rst). The clean-checkout runs
-for release 1.1, K2 (base) and KF2 (final revision), were started from
-f099fae with no build folder. Every stage up to global route repeats
-runs/12's databases byte for byte, except K2's global route, the first
-with the second repair:
-
-| run, at global route | latest, slow (ns) | skew slow / typical / fast (ns) | setup WNS (ns) | fast hold WNS (ns) | overflow |
-|---|---|---|---|---|---|
-| K2, base | 2.466 | 0.218 / 0.162 / 0.137 | +0.074 | -0.036 (scan_in[0] to a scan input, left to ECO hold repair) | 0 |
-| KF2, final revision (F's database) | 2.775 | 0.264 / 0.201 / not read | -0.062 | +0.051 | 0 |
-| K2 routed and extracted, before ECO | 2.387 | 0.273 / 0.202 / 0.161 | -0.285 | -0.041 | router violations 0 |
-| K2 after ECO round 1 | 2.400 | 0.285 / 0.202 / 0.162 | -0.376 | +0.030 | router violations 0 |
-| K2 after ECO round 3 | 2.400 | 0.285 / 0.202 / 0.162 | +0.100 | +0.066 | router violations 0 |
-| K2 final database (round 4) | 2.400 | 0.286 / 0.202 / 0.162 | +0.100 | +0.066 (slow +0.165) | router violations 0 |
-
-The ECO trial EF on F's routed layout reads, after its fourth round,
-2.420 to 2.735 ns and skew 0.316 / 0.202 / 0.191 ns, with setup at
-+0.069 ns and fast hold at +0.063 ns (-0.114 ns setup after the third).
-Its round 4 buffer took 10 loads against the fanout limit of 8, so round 4
-now shares a net's loads out over buffers of at most 8. K2's and KF2's
-first ECO rounds ran at 66be413, before that change, and their rounds start
-again from round 1. KF2's detailed route is F's database byte for byte, so
-EF started from it. K2's final database, started again at 6869183 with the changed round 4,
-meets both clock limits with margin over all 10,389 clk_core sinks with the
-SRAM clock pins (2.114 to 2.400 ns at the slow corner, skew 0.286 / 0.202 /
-0.162 ns, typical clock-pin slew 90 ps; port registers 2.237, 1.433 and
-0.993 ns mean) and setup at +0.100 ns, after three repair rounds that
-converge (runs/13). The sign-off run on it ended `SIGNOFF FAIL rgs-base (not signed off): 28
-passed; failed: electrical`, DRC and LVS clean, on one item: `scan_in[7]` meets the first flop of chain 7 with no buffer,
-because stitching joins the scan_in ports after placement has buffered the
-ports. A port stage after the last ECO round now buffers such ports
-(Floorplan, Port buffers); it changes K2's final database, so K2's finish
-and sign-off run again. No layout of the new structure has been signed off
-yet, so neither revision at the head of main has been built through
-sign-off.
-
-Two further trials are in runs/14: clock nets on Metal3 to Metal5 with a
-double-width trunk (CL1, 13 ps less skew at global route, not taken) and a
-sixth merge form (R, which does not legalize at a usable timing).
-
-Release 1.0 is not fully signed off against the project's own targets. The
-own checks miss on both revisions, each listed in `signoff/pending` with its
-best figure, cause and the trials made:
-
-- the base: clock skew and merge cells;
-- the final revision: clock insertion, clock skew and merge cells.
+K3 is the layout of the RTL with the mends of runs/15 (settings taken at
+the port, the core reset re-timed on pclk, a second clk_core reset for the
+coefficient path). The final revision of that RTL, KF3, is not signed off:
+its ECO rounds moved further from timing each round (-0.821 ns before round
+1, -2.340 ns after round 3) and were stopped. The cause and the first trial
+of a mend are in runs/15. The final revision's table further below is
+release 1.0's, of the RTL before the mends.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, base | SIGNOFF PASS | SIGNOFF PASS rgs-base, 29 checks pass; release bars 30 checks (RLK1) | K1 |
-| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS +0.047 ns, no endpoint missing (u_merge[3].forward to merged_word[47]) | K1 |
-| clk_core setup, func, typical and fast | 7.407 ns | +1.927 ns typical, +2.597 ns fast | K1 |
-| hold, every mode and corner | met | +0.063 ns worst (fast), +0.114 ns typical, +0.203 ns slow | K1 |
-| shift and capture, 40 ns | met | setup +2.079 ns slow, hold +0.063 ns fast | K1 |
-| pclk | 20 ns | met in every mode and corner (inside K1's slack) | K1 |
-| flow against sign-off | within 25 ps | slow setup +0.047 ns in the flow against +0.04673 ns; fast hold +0.063 against +0.063258 ns | K1 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.494 / 0.682 ns slow (skew fails), 1.661 / 0.503 ns typical, 1.178 / 0.394 ns fast, over all 10,389 sinks with SRAM clock pins (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 0.649 ns | K1 |
-| port registers' insertion, for the neighbours | none set | 2.152 ns slow, 1.387 ns typical, 0.956 ns fast (mean over 115); port skew 0.361 ns slow | K1 |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | K1 |
-| clock-pin slew, typical | at most 150 ps | 116 ps, no pin over | K1 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items; every SRAM output within 64 fF | K1 |
-| utilization, base | 52% +/- 1 on the final database | 51.4% (1,586,484 um2 of cells in 3,086,538 um2 of rows); 48.0% at placement | K1, P12 |
-| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | K1 |
-| static IR drop | at most 3% per rail | VDD 0.286% (3.4 mV), VSS 0.639% (7.7 mV), fed at the Integration notes' feed points | K1 |
-| power, workload | none set | 103.4 mW at 135 MHz (clock 33.6 mW, SRAMs 8.6 mW) | K1 |
-| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | K1 bench, workload run |
-| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | K1 bench, workload run |
-| planned size | 91,000 cells (the final revision's synthesis) | 86,214 cells, 83,714 logic | K1 |
-| cell ceiling | 1.5 times the planned size for the netlist | 83,714 logic cells | K1 |
-| testbench and gate-level simulation | every run passes | 12 of 12 runs; gatesim 24 of 24 items | K1 |
-| coverage | 90% lines and branches | 99.85% lines, 99.22% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | K1 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 in control (runs/03_testbench_and_mutants.rst) | K1 |
-| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | K1 |
-| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | K1 |
-| scan shift | every chain shifts | 8 chains, 10,810 flops, 1,739 cycles (`make scan-shift`) | K1 own checks |
-| four-state reset, TopMetal2 spacing | own checks | reset check passes; TM2.bR passes, the block draws no TopMetal2 | K1 own checks |
-| merge cells beside their banks | own floorplan check | 1,901 merge cells outside their channel and west mouth on the final database, 1,900 at placement (fails) | K1 own checks |
+| sign-off, base | SIGNOFF PASS | SIGNOFF PASS rgs-base, 28 checks pass; lock 2 of 2 in a run of its own | K3 |
+| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS +0.087 ns (+0.086948 ns in sign-off), no endpoint missing (u_peak.window[67] to pair[67]) | K3 |
+| clk_core setup, func, typical and fast | 7.407 ns | +1.773 ns typical, +2.523 ns fast | K3 |
+| hold, every mode and corner | met | +0.0635 ns worst (fast), +0.117 ns typical, +0.169 ns slow | K3 |
+| shift and capture, 40 ns | met | setup and recovery +1.436 ns slow, hold +0.0635 ns fast | K3 |
+| pclk | 20 ns | met in every mode and corner (inside K3's slack) | K3 |
+| flow against sign-off | within 25 ps | slow setup +0.087 ns in the flow against +0.086948 ns; fast hold +0.064 against +0.063502 ns | K3 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.477 / 0.317 ns slow, 1.587 / 0.207 ns typical, 1.107 / 0.167 ns fast, over all 10,728 sinks with SRAM clock pins (scripts/check_clock.tcl, passes); the sign-off's clock items pass, its clock_skew figure is 0.506 ns | K3 |
+| port registers' insertion, for the neighbours | none set | 2.329 ns slow, 1.488 ns typical, 1.028 ns fast (mean over 116); sign-off port skew 0.094 ns clk_core, 0.278 ns pclk, slow | K3 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | K3 |
+| clock-pin slew, typical | at most 150 ps | 77 ps over all sinks (own check), 81.6 ps in sign-off, no pin over | K3 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items; every SRAM output within 64 fF | K3 |
+| utilization, base | 52% +/- 1 on the final database | 53.2% (1,642,099 um2 of cells in 3,086,538 um2 of rows), fails; 48.3% at placement; in `signoff/pending` | K3 |
+| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | K3 |
+| static IR drop | at most 3% per rail | VDD 0.191% (2.3 mV), VSS 0.454% (5.4 mV), fed at the Integration notes' feed points | K3 |
+| power, workload | none set | 121.9 mW at 135 MHz (clock 52.0 mW, SRAMs 8.6 mW); release 1.0 read 103.4 mW, and the increase was not analysed | K3 |
+| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | K3 bench, workload run |
+| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | K3 bench, workload run |
+| planned size | 91,000 cells (the final revision's synthesis) | 86,570 cells, 84,034 logic | K3 |
+| cell ceiling | 1.5 times the planned size for the netlist | 84,034 logic cells | K3 |
+| testbench and gate-level simulation | every run passes | 16 of 16 bench items; gatesim 24 of 24 items | K3 |
+| coverage | 90% lines and branches | 99.85% lines, 99.05% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | K3 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 16 of 20 in control (runs/03 and runs/15) | K3 |
+| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | K3 |
+| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | K3 |
+| clock-domain crossings | clean in sign-off | crossings passes, 12 of 12 items | K3 |
+| scan shift | every chain shifts | 8 chains, 11,149 flops, 1,787 cycles (`make scan-shift`) | K3 own checks |
+| four-state reset, reset assertion, TopMetal2 spacing | own checks | all pass, each bad input fails as it must; the block draws no TopMetal2 | K3 own checks |
+| merge cells beside their banks | own floorplan check | 2,108 merge cells outside their channel and west mouth on the final database (fails; in `signoff/pending`) | K3 own checks |
 
-Final revision (eco/, runs/08_final_revision.rst): run KF1,
+Final revision of release 1.0, RTL before the mends (eco/, runs/08_final_revision.rst): run KF1,
 `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff` in the same
 clean clone of ac67e72 (runs/09_clean_checkout.rst), printed `SIGNOFF PASS
 rgs-final: 30 passed` in every mode and corner. Its flow is the base's,
@@ -211,7 +113,7 @@ KF1's own checks end `signoff: 10 passed, 4 failed`.
 The final revision's routed layout (Metal2 to TopMetal1, from FF7's GDS by
 scripts/routed_picture.py) is runs/layout_routed_final.png.
 
-Release bars (runs/09_clean_checkout.rst):
+Release 1.0's release bars (runs/09_clean_checkout.rst); neither the release bars nor `make views` have been run on K3:
 
 - RLK1 on K1's databases: `signoff run signoff/rgs.toml --release` gives
   SIGNOFF PASS rgs-base, 30 checks pass, and the record check passes
@@ -231,7 +133,7 @@ product each, and a peak engine with a four-bins-a-cycle filter, cost 2.7
 times that (runs/01_first_synthesis.rst). The specification's limits were
 corrected at RTL freeze to 89,000 cells, with a goal on the die area (4.30 to
 4.37 mm2) that holds the outline at 52%, and after the final drop to 91,000
-cells, the final revision's synthesis (91,014 cells; the base has 86,214). The outline is 2,548.80 x
+cells, the final revision's synthesis (91,014 cells; the base has 86,214, and 86,570 with the mends of runs/15). The outline is 2,548.80 x
 1,699.20 um (4.33 mm2), and its pins are given in Floorplan, Pins
 (doc/pins.rst, generated by scripts/pin_table.py).
 
