@@ -500,6 +500,18 @@ slow corner, which is the lower of 2.9 ns and the earliest sink plus 0.5 ns.
 In release 1.0 the cap was the latest sink, which was already over 3.0 ns,
 so the delayed u_peak.field_sum[11] reached 3.071 ns.
 
+Each round times the nets it leaves on their extraction and the nets its
+repair creates or changes on the placement estimate with the fitted layer
+values: the estimate is made just before the repair and the extraction read
+again over it, because the resizer keeps a parasitics source of its own,
+which reading a SPEF does not set, and without one it timed every changed
+net with no wire. Only new and resized cells move when the round legalizes;
+every other cell is held, so that only the nets the repair touched are
+routed again. Each round writes its repair's own reading
+(``reports/ecoN_repaired.txt``) beside the next round's extracted one
+(``reports/ecoN+1_before.txt``), and the difference is the part of a round
+that its routing decides (runs/15).
+
 Port buffers
 ~~~~~~~~~~~~
 

@@ -67,6 +67,10 @@ proc net_shapes {block} {
   return $shapes
 }
 set before [net_shapes $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 # Antenna pins left by the route stage
 # A buffer whose input is still over the ratio after the diode rounds gets
@@ -101,6 +105,17 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# Parasitics for the repair
+# The resizer keeps a parasitics source of its own, which read_spef does not
+# set: without one it repairs every net it changes on wire load models
+# (EST-0027), which here means no wire at all. The placement estimate is
+# made once the fillers are out and just before the repair, so that the
+# resizer estimates the nets it changes from placement with the fitted layer
+# values, and the extracted parasitics are then read again over it on every
+# net.
+estimate_parasitics -placement
+read_corner_spefs $build/$eco_input.spef
 
 # The margins reach the typical corner's tighter limits on the SRAM inputs
 # (0.476 ns against 0.6 ns at the slow corner) and keep SRAM outputs inside
@@ -363,7 +378,24 @@ if {$::env(RGS_ECO_ROUND) < 4} {
 
 # Clock nets over the fanout limit or spread apart
 split_clock_nets $block $round_name
+# Only new and resized cells move: every other cell is held where it is
+# while they are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [llength $held] cells held in place, [expr {[llength [$block getInsts]] - [llength $held]}] free to move"
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+# The repair's own reading: extracted parasitics on the nets it left, the
+# placement estimate on those it changed
+slack_summary $reports/${round_name}_repaired.txt
 global_connect
 
 set changed 0

@@ -514,3 +514,40 @@ edge the nets that a round routes again find no direct tracks, because
 every other wire stays where it is. KF3's first detailed route, which routed
 every net at once, read -0.821 ns, close to its global route's -0.803 ns.
 
+EX1's round 2, from its round 1 in the same scratch folder, routed 78 nets
+again with three gcells over and no router violation, and the extraction
+of its result read::
+
+    slow  setup WNS  -0.511 ns  TNS    -9.989 ns
+    fast  hold  WNS   0.061 ns
+
+So with the repair on the placement estimate and the other cells held,
+the rounds come back towards timing (-1.293, then -0.511 ns), where KF3's
+went away from it (-1.369, -1.496, -2.340 ns). Both changes are taken into
+``flow/eco.tcl``. They change the script that every ECO round hashes, so
+both revisions' ECO rounds run again from their routed databases: K3's
+signed-off result stays the record of e73507d's flow, and the final
+revision's rounds were started again on the new flow.
+
+The peak engine's west edge stays crowded. In KF3's global route database,
+counted by cell centre in 20 um squares, the cells fill 65 to 105% of the
+squares just east of channel 3's mouth (y 300 to 320 um), and the whole
+strip carries 435,694 um2 of peak cells in 886,800 um2, with the repair and
+tree buffers on top. Global placement's density target is 0.60 over the
+die. The gcells over capacity in every round sit in the squares next to
+``u_merge[3].u_bank[0]``'s north-east corner (1,994 to 2,038, 288 to
+317 um), with a capacity of 0 to 2 tracks. Not yet tried: a placement
+blockage there, which moves placement and so every stage after it.
+
+A trial that routes every signal net again after a round's repair (every
+wire destroyed, new guides) was started on EX1's round 1 and stopped
+unfinished to free its cores for the runs above; it gave no figure.
+
+What was not run
+----------------
+
+- The final revision of the mended RTL through its ECO rounds, port stage,
+  finish and sign-off on the new ECO rounds.
+- The base's ECO rounds again on the new ECO rounds; the signed-off K3 is
+  the result of e73507d's rounds.
+- ``signoff run --release`` and ``make views`` on K3.

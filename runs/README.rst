@@ -952,6 +952,26 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - EX1E1
+     - experiment: KF3's round 1 with the repair on the placement estimate and the other cells held
+     - ECO round 1 (extracted)
+     - -1.293
+     - -47.729
+     - +0.011
+     - 3 gcells
+     - 0
+     - \-
+     - \-
+   * - EX1E2
+     - experiment: EX1's round 2
+     - ECO round 2 (extracted)
+     - -0.511
+     - -9.989
+     - +0.061
+     - 3 gcells
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
