@@ -369,8 +369,10 @@ clone's, ``signoff run signoff/rgs.toml --only lock`` passed (2 of 2
 items). Recorded figures (runs/signoff.csv): setup +0.086948 ns, hold
 +0.063502 ns, 86,570 cells, 1,642,100 um2 of cells, 5.714 m of wire, and
 121.9 mW on the workload run (clock 52.0 mW, sequential 55.4 mW, SRAMs
-8.6 mW), against 103.4 mW for release 1.0's base. The power increase was
-not analysed.
+8.6 mW), against 103.4 mW for release 1.0's base with 33.6 mW of clock
+power. The clock takes 18.4 of the 18.5 mW of increase; the tree since
+release 1.0 is the trunk-and-tap structure with its trims and leaf pads
+(runs/11, runs/12). Its power was not broken down by cell.
 
 The project's own checks in the same ``make signoff`` ended
 ``signoff: 17 passed, 1 failed``. The failing step is the floorplan check

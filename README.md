@@ -54,7 +54,7 @@ release 1.0's, of the RTL before the mends.
 | utilization, base | 52% +/- 1 on the final database | 53.2% (1,642,099 um2 of cells in 3,086,538 um2 of rows), fails; 48.3% at placement; in `signoff/pending` | K3 |
 | die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | K3 |
 | static IR drop | at most 3% per rail | VDD 0.191% (2.3 mV), VSS 0.454% (5.4 mV), fed at the Integration notes' feed points | K3 |
-| power, workload | none set | 121.9 mW at 135 MHz (clock 52.0 mW, SRAMs 8.6 mW); release 1.0 read 103.4 mW, and the increase was not analysed | K3 |
+| power, workload | none set | 121.9 mW at 135 MHz (clock 52.0 mW, SRAMs 8.6 mW); release 1.0 read 103.4 mW with 33.6 mW of clock, so the clock takes nearly all of the increase (the trunk-and-tap tree of runs/11 and runs/12; not broken down by cell) | K3 |
 | throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | K3 bench, workload run |
 | latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | K3 bench, workload run |
 | planned size | 91,000 cells (the final revision's synthesis) | 86,570 cells, 84,034 logic | K3 |
