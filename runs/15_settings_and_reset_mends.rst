@@ -545,11 +545,56 @@ A trial that routes every signal net again after a round's repair (every
 wire destroyed, new guides) was started on EX1's round 1 and stopped
 unfinished to free its cores for the runs above; it gave no figure.
 
+K4 and KF4: the ECO rounds of cd99f7d
+-------------------------------------
+
+Both revisions' ECO rounds started again at 02:27 from K3's and KF3's
+routed databases, in a fresh clone of cd99f7d with the same build folders,
+eight threads each (K4 base on cores 0 to 7, KF4 on 8 to 14). The stages up
+to detailed route were not run again, since none of their inputs changed.
+Each round's repair reading and the next round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - K4: repair's reading / extracted (ns)
+     - K4: nets routed again
+     - KF4: repair's reading / extracted (ns)
+     - KF4: nets routed again, gcells over
+   * - 1
+     - +0.095 / -0.086 (TNS -0.230)
+     - 209
+     - +0.081 / -1.293 (TNS -47.729)
+     - 243, 3
+   * - 2
+     - +0.090 / -0.082 (TNS -0.111)
+     - 44
+     - +0.080 / -0.511 (TNS -9.989)
+     - 78, 3
+   * - 3
+     - +0.089 / -0.035 (TNS -0.035)
+     - 6
+     - +0.017 / not finished
+     - \-
+
+KF4's rounds 1 and 2 repeat EX1's to the picosecond at eight threads
+instead of seven. K4 converges but its rounds lose 0.12 to 0.18 ns between
+the repair's reading and the extraction, against K3's rounds on e73507d,
+whose round 4 buffers brought them to +0.087 ns. K4's worst path after
+round 1 again runs down the peak engine's west edge: from
+``u_merge[0].peak_buffer[2]`` through ``place28349`` (sg13g2_buf_4, pins
+610 um apart, 1,906 to 2,014 um east) and ``place26637`` (513 um) to
+``u_peak.field_sum[71]``, with ``u_peak.cell_10332`` (sg13g2_nand2_1)
+driving 86 um at 0.978 ns of slew. So both revisions' remaining loss sits
+in the column of wiring between the bank column and the peak engine, which
+the merges' nets to the peak engine share with the peak engine's own.
+
 What was not run
 ----------------
 
-- The final revision of the mended RTL through its ECO rounds, port stage,
-  finish and sign-off on the new ECO rounds.
-- The base's ECO rounds again on the new ECO rounds; the signed-off K3 is
-  the result of e73507d's rounds.
+- K4's round 4, port stage, finish and sign-off, and KF4's rounds 3 to 7,
+  port stage, finish and sign-off: they were running when this record was
+  written. The signed-off K3 is the result of e73507d's rounds; cd99f7d's
+  base has not been signed off.
 - ``signoff run --release`` and ``make views`` on K3.

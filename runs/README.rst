@@ -972,6 +972,56 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - K4E1
+     - K3's route, ECO round 1 of cd99f7d, base
+     - ECO round 1 (extracted)
+     - -0.086
+     - -0.230
+     - +0.054
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K4E2
+     - K4, ECO round 2
+     - ECO round 2 (extracted)
+     - -0.082
+     - -0.111
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K4E3
+     - K4, ECO round 3
+     - ECO round 3 (extracted)
+     - -0.035
+     - -0.035
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF4E1
+     - KF3's route, ECO round 1 of cd99f7d, final revision
+     - ECO round 1 (extracted)
+     - -1.293
+     - -47.729
+     - +0.011
+     - 3 gcells
+     - 0
+     - \-
+     - \-
+   * - KF4E2
+     - KF4, ECO round 2
+     - ECO round 2 (extracted)
+     - -0.511
+     - -9.989
+     - +0.061
+     - 3 gcells
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured

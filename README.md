@@ -33,9 +33,16 @@ K3 is the layout of the RTL with the mends of runs/15 (settings taken at
 the port, the core reset re-timed on pclk, a second clk_core reset for the
 coefficient path). The final revision of that RTL, KF3, is not signed off:
 its ECO rounds moved further from timing each round (-0.821 ns before round
-1, -2.340 ns after round 3) and were stopped. The cause and the first trial
-of a mend are in runs/15. The final revision's table further below is
-release 1.0's, of the RTL before the mends.
+1, -2.340 ns after round 3) and were stopped. The repair had timed every
+net it changed with no wire. The ECO rounds changed at cd99f7d: the repair
+now times changed nets on the placement estimate, and only new and resized
+cells move. Both revisions' rounds run again on them from the same routed
+databases (K4 and KF4, runs/15). After three rounds K4 reads -0.035 ns and
+KF4 -0.511 ns after two, the remaining loss in the wiring between the bank
+column and the peak engine; neither is signed off. The head of main
+therefore does not rebuild K3: K3 is the result of e73507d's ECO rounds.
+The final revision's table further below is release 1.0's, of the RTL
+before the mends.
 
 | target | specification | measured | run |
 |---|---|---|---|
