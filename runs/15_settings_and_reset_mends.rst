@@ -578,6 +578,18 @@ Each round's repair reading and the next round's extraction:
      - +0.017 / not finished
      - \-
 
+K4's round 4 found no driver over a slew or capacitance limit and routed
+nothing again, and its port stage and finish left the base at::
+
+    slow  setup WNS  -0.035 ns  TNS    -0.035 ns
+    fast  hold  WNS   0.060 ns
+    standard cell area 1642291 um2, row area 3086538 um2, utilization 53.2%
+
+so cd99f7d's base misses setup by 35 ps where e73507d's K3 met it by
+87 ps. K3's rounds reached timing through round 4's buffers after the weak
+fanout buffers that its blind repair had put in; with the repair seeing its
+wires there were none to buffer.
+
 KF4's rounds 1 and 2 repeat EX1's to the picosecond at eight threads
 instead of seven. K4 converges but its rounds lose 0.12 to 0.18 ns between
 the repair's reading and the extraction, against K3's rounds on e73507d,
@@ -593,8 +605,8 @@ the merges' nets to the peak engine share with the peak engine's own.
 What was not run
 ----------------
 
-- K4's round 4, port stage, finish and sign-off, and KF4's rounds 3 to 7,
-  port stage, finish and sign-off: they were running when this record was
-  written. The signed-off K3 is the result of e73507d's rounds; cd99f7d's
+- K4's sign-off, which was running when this record was written (with
+  setup at -0.035 ns it cannot pass), and KF4's rounds 4 to 7, port stage,
+  finish and sign-off. The signed-off K3 is the result of e73507d's rounds; cd99f7d's
   base has not been signed off.
 - ``signoff run --release`` and ``make views`` on K3.

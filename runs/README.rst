@@ -1002,6 +1002,16 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - K4F
+     - K4, ECO round 4 (nothing to buffer) and the port stage, base
+     - final database (extracted)
+     - -0.035
+     - -0.035
+     - +0.060
+     - \-
+     - 0
+     - 1,642,291
+     - 53.2%
    * - KF4E1
      - KF3's route, ECO round 1 of cd99f7d, final revision
      - ECO round 1 (extracted)

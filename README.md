@@ -37,9 +37,10 @@ its ECO rounds moved further from timing each round (-0.821 ns before round
 net it changed with no wire. The ECO rounds changed at cd99f7d: the repair
 now times changed nets on the placement estimate, and only new and resized
 cells move. Both revisions' rounds run again on them from the same routed
-databases (K4 and KF4, runs/15). After three rounds K4 reads -0.035 ns and
-KF4 -0.511 ns after two, the remaining loss in the wiring between the bank
-column and the peak engine; neither is signed off. The head of main
+databases (K4 and KF4, runs/15). K4's final database misses setup by
+35 ps (K3 met it by 87 ps), and KF4 reads -0.511 ns after two rounds, the
+remaining loss in both in the wiring between the bank column and the peak
+engine; neither is signed off. The head of main
 therefore does not rebuild K3: K3 is the result of e73507d's ECO rounds.
 The final revision's table further below is release 1.0's, of the RTL
 before the mends.
