@@ -575,8 +575,8 @@ Each round's repair reading and the next round's extraction:
    * - 3
      - +0.089 / -0.035 (TNS -0.035)
      - 6
-     - +0.017 / not finished
-     - \-
+     - +0.017 / -1.055 (TNS -8.700)
+     - 44, 3
 
 K4's round 4 found no driver over a slew or capacitance limit and routed
 nothing again, and its port stage and finish left the base at::
@@ -591,7 +591,9 @@ fanout buffers that its blind repair had put in; with the repair seeing its
 wires there were none to buffer.
 
 KF4's rounds 1 and 2 repeat EX1's to the picosecond at eight threads
-instead of seven. K4 converges but its rounds lose 0.12 to 0.18 ns between
+instead of seven. Its round 3 did not reach its margin on its own reading
+(+0.017 ns) and came out at -1.055 ns, so the final revision's rounds do
+not converge on cd99f7d either. K4 converges but its rounds lose 0.12 to 0.18 ns between
 the repair's reading and the extraction, against K3's rounds on e73507d,
 whose round 4 buffers brought them to +0.087 ns. K4's worst path after
 round 1 again runs down the peak engine's west edge: from
@@ -607,6 +609,7 @@ What was not run
 
 - K4's sign-off, which was running when this record was written (with
   setup at -0.035 ns it cannot pass), and KF4's rounds 4 to 7, port stage,
-  finish and sign-off. The signed-off K3 is the result of e73507d's rounds; cd99f7d's
+  finish and sign-off (running when this record was written; with round 3
+  at -1.055 ns they are not expected to close). The signed-off K3 is the result of e73507d's rounds; cd99f7d's
   base has not been signed off.
 - ``signoff run --release`` and ``make views`` on K3.

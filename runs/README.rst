@@ -1032,6 +1032,16 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - KF4E3
+     - KF4, ECO round 3
+     - ECO round 3 (extracted)
+     - -1.055
+     - -8.700
+     - +0.061
+     - 3 gcells
+     - 0
+     - \-
+     - \-
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured

@@ -38,9 +38,10 @@ net it changed with no wire. The ECO rounds changed at cd99f7d: the repair
 now times changed nets on the placement estimate, and only new and resized
 cells move. Both revisions' rounds run again on them from the same routed
 databases (K4 and KF4, runs/15). K4's final database misses setup by
-35 ps (K3 met it by 87 ps), and KF4 reads -0.511 ns after two rounds, the
-remaining loss in both in the wiring between the bank column and the peak
-engine; neither is signed off. The head of main
+35 ps (K3 met it by 87 ps), and KF4 read -0.511 ns after round 2 and
+-1.055 ns after round 3, so the final revision's rounds still do not
+converge. The loss in both lies in the wiring between the bank column and
+the peak engine; neither is signed off. The head of main
 therefore does not rebuild K3: K3 is the result of e73507d's ECO rounds.
 The final revision's table further below is release 1.0's, of the RTL
 before the mends.
