@@ -7,8 +7,8 @@ SHELL := /bin/bash
 BUILD ?= build/rgs
 DESIGN ?= designs/rgs.json
 THREADS ?= 8
-# ECO rounds on the routed database: four for the base, seven for the final revision
-ECO_ROUNDS ?= 4
+# ECO rounds on the routed database, seven for both revisions
+ECO_ROUNDS ?= 7
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
@@ -247,12 +247,12 @@ final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=7 gds
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) gds
 
 # The final revision's views; a bare `make views BUILD=build/final` would
 # take the base's design and rebuild the folder from it
 final-views: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) ECO_ROUNDS=7 views
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) views
 
 # Landing checks
 ci:
