@@ -74,8 +74,15 @@ $(BUILD)/pdn.inputs: $(BUILD)/scan.odb FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log > /dev/null
 
-$(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
-	$(call inputs,$(BUILD)/pdn.odb $(SDC) flow/config.tcl flow/stitch.tcl flow/place.tcl)
+# Width of the keep-out at the bank channels' east mouths in um, 0 for none
+MOUTH_KEEPOUT ?= 0
+export RGS_MOUTH_KEEPOUT := $(MOUTH_KEEPOUT)
+$(BUILD)/place.settings: FORCE
+	@mkdir -p $(BUILD)
+	@echo "mouth keep-out $(MOUTH_KEEPOUT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb $(BUILD)/place.settings FORCE
+	$(call inputs,$(BUILD)/pdn.odb $(BUILD)/place.settings $(SDC) flow/config.tcl flow/stitch.tcl flow/place.tcl)
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log > /dev/null
 	@cat $(BUILD)/reports/place_summary.txt $(BUILD)/reports/place_utilization.txt
@@ -247,12 +254,12 @@ final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) gds
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 gds
 
 # The final revision's views; a bare `make views BUILD=build/final` would
 # take the base's design and rebuild the folder from it
 final-views: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) views
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 views
 
 # Landing checks
 ci:

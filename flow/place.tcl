@@ -81,6 +81,40 @@ unit_region $block gain \
      [expr {$column_left - 40 * $micron}] [expr {$column_top - 70 * $micron}]] \
   {u_gain.*}
 
+# Keep-out at the channels' east mouths
+# In the final revision the nets between the merges and the peak engine
+# ran out of tracks at the peak engine's west edge, beside channel 3's east
+# mouth, so that the ECO rounds' new wires detoured round it (run record of
+# KF4). A soft blockage keeps global placement out of each channel's east
+# mouth to leave those tracks to the wires. It steers global placement only,
+# like the regions.
+set keepout [expr {[info exists ::env(RGS_MOUTH_KEEPOUT)] ? $::env(RGS_MOUTH_KEEPOUT) : 0}]
+set keepouts {}
+if {$keepout > 0} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    lappend banks [list [$box yMin] [$box yMax]]
+  }
+  set banks [lsort -integer -index 0 $banks]
+  set reach [expr {20 * $micron}]
+  foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
+    set channel_bottom [lindex $lower 1]
+    set channel_top [lindex $upper 0]
+    if {$channel_top - $channel_bottom < 50 * $micron} continue
+    set blockage [odb::dbBlockage_create $block $column_right [expr {$channel_bottom - $reach}] \
+      [expr {$column_right + int($keepout * $micron)}] [expr {$channel_top + $reach}]]
+    $blockage setSoft
+    lappend keepouts $blockage
+    puts [format "keep-out (%.1f %.1f) (%.1f %.1f) um" [expr {$column_right / 1000.0}] [expr {($channel_bottom - $reach) / 1000.0}] \
+      [expr {$column_right / 1000.0 + $keepout}] [expr {($channel_top + $reach) / 1000.0}]]
+  }
+  if {![llength $keepouts]} {
+    error "place: no channel for the keep-out"
+  }
+}
+
 # Global placement
 # The target density stays near 60% so that the bank channels keep room for
 # the capture flops and the hold cells that come after the clock tree. A
@@ -90,7 +124,7 @@ set density [expr {max(0.60, $cell_area / $row_area + 0.05)}]
 puts [format "global placement density %.2f" $density]
 global_placement -timing_driven -density $density
 
-# Regions off
+# Regions and keep-outs off
 # They steer global placement only. Legalizing inside them was slow, and the
 # repair and tree buffers that come later belong to no unit.
 foreach region [$block getRegions] {
@@ -98,6 +132,9 @@ foreach region [$block getRegions] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
 }
 
 # SRAM capture flops at their pins
