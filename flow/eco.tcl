@@ -1,17 +1,14 @@
 # Timing ECO on the routed database: setup and hold repair on extracted parasitics
 source flow/config.tcl
 read_corners
-# Three rounds of repair, each from the previous one's result with
-# parasitics extracted from its input, then a fourth that only buffers the
-# drivers still over a slew or capacitance limit and the registers that hang
-# far from their driver on a tree net. The third round was added
-# when the second left 27 slew misses and one capacitance miss at the slow
-# corner (F3), the fourth when the third left the same ones (F4). The final
-# revision takes a fifth, which also buffers the slow drivers on its failing
-# paths, a sixth, which delays the clock of the capture registers that are
-# still short and buffers the clock pins over the typical corner's slew, and
-# a seventh, which buffers the drivers near the slew limit; the base stops
-# after the fourth.
+# Rounds 1 to 3 repair setup and hold, each from the previous round's result
+# with parasitics extracted from its input. Round 4 buffers the drivers still
+# over a slew or capacitance limit and the registers that hang far from
+# their driver on a tree net, and round 5 also the slow drivers on failing
+# paths. Round 6 delays the clock of the capture registers that are still
+# short and buffers the clock pins over the typical corner's slew, and
+# round 7 buffers the drivers near the slew limit. Both revisions take all
+# seven.
 set round_name eco$::env(RGS_ECO_ROUND)
 switch $::env(RGS_ECO_ROUND) {
   1 { set eco_input route }
