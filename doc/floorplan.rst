@@ -144,6 +144,17 @@ the column, and their nets overflowed it. The peak engine has 0.44 mm2
 of cells, so at 52% it needs about 0.84 mm2 of rows, and the strip gives
 0.90 mm2.
 
+In the final revision, global placement also stays out of a box at each
+channel's east mouth, 50 um wide from the column's edge and reaching 20 um
+past the channel's top and bottom. Without it the peak engine's cells were
+packed up to the column beside channel 3's mouth, the existing wires there
+used every track, and the wires that the ECO rounds added went round that
+corner at up to four times their estimated length (run record of KF4). The
+boxes are soft blockages, so later repair and legalization may still put
+cells in them, and they are removed with the regions. ``MOUTH_KEEPOUT`` in
+the Makefile sets their width, 0 (none) for the base and 50 um for the
+final revision.
+
 Pins
 ----
 

@@ -175,9 +175,9 @@ the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the reset assertion check, the flow through placement, the floorplan and scan check, the bad inputs of the floorplan, TopMetal2 and GDS checks, and `signoff run --early` on the placed database |
 | `make signoff` | both revisions from a clean checkout to GDS, `signoff run` on signoff/rgs.toml and signoff/rgs_final.toml, and the project's own checks on each with their bad inputs (scripts/signoff.sh; `REVISIONS=base` or `REVISIONS=final` runs one alone) |
-| `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ |
+| `make place` | synthesis, floorplan, scan insertion, power grid and placement into build/rgs/ (`make final` places the final revision with 50 um keep-outs at the channels' east mouths, `MOUTH_KEEPOUT`; Floorplan, West region and east strip) |
 | `make cts`, `make skew`, `make grt` | clock tree with timing and hold repair, clock skew trimmed on the global routes, then global route with repair and antenna diodes |
-| `make route`, `make eco` | filler and detailed route with antenna rounds, then the timing ECO rounds on extracted parasitics (four for the base; `make final` runs seven for the final revision), each after a clock window check at three corners (Floorplan, ECO rounds) |
+| `make route`, `make eco` | filler and detailed route with antenna rounds, then the seven timing ECO rounds on extracted parasitics, each after a clock window check at three corners (Floorplan, ECO rounds) |
 | `make ports`, `make ports-bad` | a buffer at the pin of every input port that still meets logic after the last ECO round (the scan_in ports, which stitching joins straight to their chains' first flops), with only the changed nets routed again; the bad-input run takes one of them out again and must fail (Floorplan, Port buffers) |
 | `make finish`, `make gds` | final database, DEF and netlist with extracted timing reports, then the GDS streamed by KLayout |
 | `make check` | holds the placed database to the floorplan and scan targets (`check-bad` shows it failing on a turned bank, a merge cell north of its banks and a utilization outside 52% +/- 1) |
