@@ -135,13 +135,21 @@ define clock_window
 	if [[ $$failed != 0 ]]; then echo "clock window: $(1) is outside $(ECO_INSERTION_MAX) ns insertion or $(ECO_SKEW_MAX) ns skew"; exit 1; fi
 endef
 
-# ECO rounds (four for the base, seven for the final revision), each a stage
-# of its own on parasitics extracted from its
+# Pin swapping in the setup repair of rounds 1 to 3, 1 to allow it and 0 to
+# leave the move out (the final revision; Floorplan, ECO rounds)
+ECO_PIN_SWAP ?= 1
+export RGS_ECO_PIN_SWAP := $(ECO_PIN_SWAP)
+$(BUILD)/eco.settings: FORCE
+	@mkdir -p $(BUILD)
+	@echo "pin swap $(ECO_PIN_SWAP)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO rounds, each a stage of its own on parasitics extracted from its
 # input in a session of its own, so that a run cut off in a round resumes
 # there. Arguments: round, input stage.
 define eco_round
-$(BUILD)/eco$(1).inputs: $(BUILD)/$(2).odb FORCE
-	$$(call inputs,$(BUILD)/$(2).odb $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
+$(BUILD)/eco$(1).inputs: $(BUILD)/$(2).odb $(BUILD)/eco.settings FORCE
+	$$(call inputs,$(BUILD)/$(2).odb $(BUILD)/eco.settings $(SDC) flow/config.tcl flow/extract.tcl flow/eco.tcl)
 $(BUILD)/eco$(1).odb: $(BUILD)/eco$(1).inputs
 	RGS_EXTRACT_DB=$(BUILD)/$(2).odb RGS_EXTRACT_SPEF=$(BUILD)/$(2).spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$(2).log > /dev/null
@@ -254,12 +262,12 @@ final-source:
 	bash scripts/final_source.sh $(FINAL_BUILD)/src
 
 final: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 gds
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 ECO_PIN_SWAP=0 gds
 
 # The final revision's views; a bare `make views BUILD=build/final` would
 # take the base's design and rebuild the folder from it
 final-views: final-source
-	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 views
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=$(FINAL_BUILD)/src/designs/rgs_final.json THREADS=$(THREADS) MOUTH_KEEPOUT=50 ECO_PIN_SWAP=0 views
 
 # Landing checks
 ci:

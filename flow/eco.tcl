@@ -119,7 +119,15 @@ read_corner_spefs $build/$eco_input.spef
 # their tables (0.064 pF).
 if {$::env(RGS_ECO_ROUND) < 4} {
   repair_design -slew_margin 25 -cap_margin 20
-  repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
+  # The final revision leaves the pin-swap move out (RGS_ECO_PIN_SWAP 0):
+  # in its round 3 of KF5 the move crashed OpenROAD 26Q2 with signal 11 in
+  # GlobalRouter::addDirtyNet, called from SwapPinsMove::swapPins through
+  # dbITerm::disconnect.
+  set setup_options {}
+  if {$::env(RGS_ECO_PIN_SWAP) == 0} {
+    lappend setup_options -skip_pin_swap
+  }
+  repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose {*}$setup_options
   unset_case_analysis [get_ports scan_en]
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin 0.06 -verbose

@@ -96,7 +96,7 @@ for name in $revisions; do
       # The final revision, built from a patched copy of the base's sources
       step "final source" make final-source
       build=build/final
-      revision final signoff/rgs_final.toml DESIGN=build/final/src/designs/rgs_final.json MOUTH_KEEPOUT=50
+      revision final signoff/rgs_final.toml DESIGN=build/final/src/designs/rgs_final.json MOUTH_KEEPOUT=50 ECO_PIN_SWAP=0
       ;;
     *)
       step "revision $name" false
