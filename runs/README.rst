@@ -1042,6 +1042,216 @@ changed, as their record says.
      - 0
      - \-
      - \-
+   * - K5E5
+     - K4's round 4, ECO round 5 of b84d92e, base
+     - ECO round 5 (extracted)
+     - -0.035
+     - -0.035
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K5E6
+     - K5, ECO round 6 (useful skew on six registers)
+     - ECO round 6 (extracted)
+     - +0.082
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K5E7
+     - K5, ECO round 7 (nothing to buffer)
+     - ECO round 7 (extracted)
+     - +0.082
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - \-
+   * - K5F
+     - K5, port stage and finish, base
+     - final database (extracted)
+     - +0.082
+     - 0.000
+     - +0.060
+     - \-
+     - 0
+     - 1,642,346
+     - 53.2%
+   * - K5S
+     - sign-off of K5F (b84d92e)
+     - sign-off, SIGNOFF PASS
+     - +0.081699
+     - 0.000
+     - +0.060115
+     - \-
+     - 0
+     - 1,642,346
+     - 53.2%
+   * - KF5P
+     - 4bd8216, final revision, 50 um keep-outs at the channels' east mouths
+     - placement
+     - +0.050
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 1,576,075
+     - 51.1%
+   * - KF5C
+     - KF5
+     - clock tree
+     - -0.010
+     - -0.010
+     - +0.082
+     - \-
+     - \-
+     - 1,699,131
+     - 55.0%
+   * - KF5G
+     - KF5
+     - global route, after repair
+     - -0.098
+     - -0.313
+     - +0.067
+     - 0
+     - \-
+     - 1,755,559
+     - 56.9%
+   * - KF5R
+     - KF5
+     - detailed route (extracted)
+     - -0.291
+     - -1.822
+     - +0.032
+     - \-
+     - 0
+     - \-
+     - \-
+   * - KF5E1
+     - KF5, ECO round 1 of 4bd8216
+     - ECO round 1 (extracted)
+     - -0.460
+     - -3.099
+     - +0.061
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF5E2
+     - KF5, ECO round 2
+     - ECO round 2 (extracted)
+     - -0.126
+     - -0.299
+     - +0.061
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF5E3
+     - KF5, ECO round 3: OpenROAD crashed in the setup repair's pin swap (signal 11)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - K6F
+     - 3e98cbe, base: K3's route, seven ECO rounds, port stage and finish; byte for byte K5F
+     - final database (extracted)
+     - +0.082
+     - 0.000
+     - +0.060
+     - \-
+     - 0
+     - 1,642,346
+     - 53.2%
+   * - K6S
+     - sign-off of K6F (3e98cbe)
+     - sign-off, SIGNOFF PASS
+     - +0.081699
+     - 0.000
+     - +0.060115
+     - \-
+     - 0
+     - 1,642,346
+     - 53.2%
+   * - KF6E1
+     - KF5's route, ECO round 1 of 3e98cbe (no pin swapping), final revision
+     - ECO round 1 (extracted)
+     - -0.476
+     - -2.775
+     - +0.061
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6E2
+     - KF6, ECO round 2
+     - ECO round 2 (extracted)
+     - -0.025
+     - -0.025
+     - +0.061
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6E3
+     - KF6, ECO round 3
+     - ECO round 3 (extracted)
+     - -0.157
+     - -0.472
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6E4
+     - KF6, ECO round 4
+     - ECO round 4 (extracted)
+     - -0.157
+     - -0.472
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6E5
+     - KF6, ECO round 5
+     - ECO round 5 (extracted)
+     - -0.006
+     - -0.006
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6E6
+     - KF6, ECO round 6 (useful skew on five registers)
+     - ECO round 6 (extracted)
+     - +0.107
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - \-
+   * - KF6F
+     - KF6, ECO round 7, port stage and finish
+     - final database (extracted)
+     - +0.107
+     - 0.000
+     - +0.057
+     - \-
+     - 0
+     - 1,759,462
+     - 57.0%
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane count),
 ``02_mapping_and_outline.rst`` (ABC mapping and the outline from the measured
@@ -1069,4 +1279,5 @@ the release 1.1 runs K2 and KF2 in ``13_eco_window_release_runs.rst``.
 The trials CL1 (clock layers and trunk rule) and MR1 and MR2 (merge form
 R) are in ``14_clock_layers_and_merge_form_r.rst``. The hold column of
 these rows is the fast corner's. K3 and KF3, the layouts of the mended RTL,
-are in ``15_settings_and_reset_mends.rst``.
+and the ECO runs K4, KF4 and EX1 are in ``15_settings_and_reset_mends.rst``,
+and K5, KF5, K6 and KF6 in ``16_mouth_keepout_and_pin_swap.rst``.

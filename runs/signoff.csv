@@ -1,19 +1,19 @@
 name,figure,value
 rgs-base,bench_latency_cycles,1024
 rgs-base,bench_pixel_cycles,128
-rgs-base,cell_area_um2,1.6421e+06
+rgs-base,cell_area_um2,1.64235e+06
 rgs-base,core_area_um2,4.19759e+06
 rgs-base,die_area_um2,4.33092e+06
-rgs-base,excepted_endpoints,45276
+rgs-base,excepted_endpoints,45260
 rgs-base,exceptions,24
-rgs-base,hold_slack_ns,0.063502
+rgs-base,hold_slack_ns,0.060115
 rgs-base,max_delays_ns,7.4
 rgs-base,period_ns,7.407
-rgs-base,power_mw,121.857
-rgs-base,setup_slack_ns,0.086948
+rgs-base,power_mw,121.864
+rgs-base,setup_slack_ns,0.081699
 rgs-base,synth_cells,86570
-rgs-base,timed_endpoints,103085
-rgs-base,wire_length_um,5.71381e+06
+rgs-base,timed_endpoints,103077
+rgs-base,wire_length_um,5.70293e+06
 rgs-final,bench_latency_cycles,1037
 rgs-final,bench_pixel_cycles,128
 rgs-final,cell_area_um2,1.70134e+06

@@ -8,75 +8,66 @@ sends up to three returns per pixel to the packer. It is one flat block in IHP
 SG13G2 at 135 MHz with twelve SRAMs, registers on APB4, full scan and clock
 gating.
 
-![routed base (K3), Metal2 to TopMetal1](runs/layout_routed_k3.png)
+![routed base (K6), Metal2 to TopMetal1](runs/layout_routed_k6.png)
 
 ## Targets and measured results
 
-The base revision of the current RTL is signed off: run K3,
-`REVISIONS=base SIGNOFF_ARGS=--record THREADS=8 make signoff` in a fresh
-clone of main, built to detailed route at 5eb0180 and through the ECO
-rounds, port stage, finish and sign-off at e73507d
-(runs/15_settings_and_reset_mends.rst). The commits between change, of the
-flow, only flow/eco.tcl and flow/ports.tcl, which the stages before the ECO
-rounds do not read; the whole run from one commit has not been made.
-printed `SIGNOFF PASS rgs-base: 28 passed` in every mode (func, shift,
-capture) at every corner, DRC, LVS and crossings among them. The clone had
-no locked copy of the limits beside it, so its lock item was not
-applicable; `signoff run signoff/rgs.toml --only lock` from the working
-copy, whose limits file is the same, passed 2 of 2 items. runs/signoff.csv
-holds K3's recorded figures. The project's own checks in the same run end
+Both revisions of the current RTL (with the mends of
+runs/15_settings_and_reset_mends.rst) are laid out at 3e98cbe, in the
+same outline, pins, macros and power grid (runs/16_mouth_keepout_and_pin_swap.rst).
+
+The base is signed off: run K6, `REVISIONS=base SIGNOFF_ARGS=--record
+THREADS=8 make signoff` in a fresh clone of 3e98cbe, printed `SIGNOFF PASS
+rgs-base: 29 passed` in every mode (func, shift, capture) at every corner,
+lock, DRC, LVS and crossings among them. Its build folder held K3's stages
+up to detailed route, which `make` found up to date by the content of their
+inputs; it ran placement again (whose settings are now hashed) and got the
+same database byte for byte, then the seven ECO rounds, the port stage,
+finish, GDS and sign-off. Its ECO databases, final database and GDS are byte
+for byte those of K5, the same rounds run at b84d92e. runs/signoff.csv holds
+K6's recorded figures. The project's own checks in the same run end
 `signoff: 17 passed, 1 failed`: the floorplan check on the final database
 fails on utilization (53.2% against 52% +/- 1) and merge cells (2,108
 outside their channels), both listed in `signoff/pending`.
 
-K3 is the layout of the RTL with the mends of runs/15 (settings taken at
-the port, the core reset re-timed on pclk, a second clk_core reset for the
-coefficient path). The final revision of that RTL, KF3, is not signed off:
-its ECO rounds moved further from timing each round (-0.821 ns before round
-1, -2.340 ns after round 3) and were stopped. The repair had timed every
-net it changed with no wire. The ECO rounds changed at cd99f7d: the repair
-now times changed nets on the placement estimate, and only new and resized
-cells move. Both revisions' rounds run again on them from the same routed
-databases (K4 and KF4, runs/15). K4's final database misses setup by
-35 ps (K3 met it by 87 ps), and KF4 read -0.511 ns after round 2 and
--1.055 ns after round 3, so the final revision's rounds still do not
-converge. The loss in both lies in the wiring between the bank column and
-the peak engine; neither is signed off. The head of main
-therefore does not rebuild K3: K3 is the result of e73507d's ECO rounds.
-The final revision's table further below is release 1.0's, of the RTL
-before the mends.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, base | SIGNOFF PASS | SIGNOFF PASS rgs-base, 28 checks pass; lock 2 of 2 in a run of its own | K3 |
-| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS +0.087 ns (+0.086948 ns in sign-off), no endpoint missing (u_peak.window[67] to pair[67]) | K3 |
-| clk_core setup, func, typical and fast | 7.407 ns | +1.773 ns typical, +2.523 ns fast | K3 |
-| hold, every mode and corner | met | +0.0635 ns worst (fast), +0.117 ns typical, +0.169 ns slow | K3 |
-| shift and capture, 40 ns | met | setup and recovery +1.436 ns slow, hold +0.0635 ns fast | K3 |
-| pclk | 20 ns | met in every mode and corner (inside K3's slack) | K3 |
-| flow against sign-off | within 25 ps | slow setup +0.087 ns in the flow against +0.086948 ns; fast hold +0.064 against +0.063502 ns | K3 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.477 / 0.317 ns slow, 1.587 / 0.207 ns typical, 1.107 / 0.167 ns fast, over all 10,728 sinks with SRAM clock pins (scripts/check_clock.tcl, passes); the sign-off's clock items pass, its clock_skew figure is 0.506 ns | K3 |
-| port registers' insertion, for the neighbours | none set | 2.329 ns slow, 1.488 ns typical, 1.028 ns fast (mean over 116); sign-off port skew 0.094 ns clk_core, 0.278 ns pclk, slow | K3 |
-| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | K3 |
-| clock-pin slew, typical | at most 150 ps | 77 ps over all sinks (own check), 81.6 ps in sign-off, no pin over | K3 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items; every SRAM output within 64 fF | K3 |
-| utilization, base | 52% +/- 1 on the final database | 53.2% (1,642,099 um2 of cells in 3,086,538 um2 of rows), fails; 48.3% at placement; in `signoff/pending` | K3 |
-| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | K3 |
-| static IR drop | at most 3% per rail | VDD 0.191% (2.3 mV), VSS 0.454% (5.4 mV), fed at the Integration notes' feed points | K3 |
-| power, workload | none set | 121.9 mW at 135 MHz (clock 52.0 mW, SRAMs 8.6 mW); release 1.0 read 103.4 mW with 33.6 mW of clock, so the clock takes nearly all of the increase (the trunk-and-tap tree of runs/11 and runs/12; not broken down by cell) | K3 |
-| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | K3 bench, workload run |
-| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | K3 bench, workload run |
-| planned size | 91,000 cells (the final revision's synthesis) | 86,570 cells, 84,034 logic | K3 |
-| cell ceiling | 1.5 times the planned size for the netlist | 84,034 logic cells | K3 |
-| testbench and gate-level simulation | every run passes | 16 of 16 bench items; gatesim 24 of 24 items | K3 |
-| coverage | 90% lines and branches | 99.85% lines, 99.05% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | K3 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 16 of 20 in control (runs/03 and runs/15) | K3 |
-| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | K3 |
-| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | K3 |
-| clock-domain crossings | clean in sign-off | crossings passes, 12 of 12 items | K3 |
-| scan shift | every chain shifts | 8 chains, 11,149 flops, 1,787 cycles (`make scan-shift`) | K3 own checks |
-| four-state reset, reset assertion, TopMetal2 spacing | own checks | all pass, each bad input fails as it must; the block draws no TopMetal2 | K3 own checks |
-| merge cells beside their banks | own floorplan check | 2,108 merge cells outside their channel and west mouth on the final database (fails; in `signoff/pending`) | K3 own checks |
+| sign-off, base | SIGNOFF PASS | SIGNOFF PASS rgs-base, 29 checks pass, lock among them | K6 |
+| clk_core setup, func, slow (1.08 V, 125 C) | 7.407 ns (135 MHz) | WNS +0.082 ns (+0.081699 ns in sign-off), no endpoint missing (u_merge[0].peak_buffer[2] to u_peak.field_sum[51]) | K6 |
+| clk_core setup, func, typical and fast | 7.407 ns | +1.785 ns typical, +2.530 ns fast | K6 |
+| hold, every mode and corner | met | +0.0601 ns worst (fast), +0.114 ns typical, +0.163 ns slow | K6 |
+| shift and capture, 40 ns | met | setup +1.485 ns slow, hold +0.0601 ns fast | K6 |
+| pclk | 20 ns | met in every mode and corner (inside K6's slack) | K6 |
+| flow against sign-off | within 25 ps | slow setup +0.082 ns in the flow against +0.081699 ns; fast hold +0.060 against +0.060115 ns | K6 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.489 / 0.335 ns slow, 1.624 / 0.251 ns typical, 1.133 / 0.192 ns fast, over all 10,728 sinks with SRAM clock pins (scripts/check_clock.tcl, passes; the latest sinks are the registers that ECO round 6 delayed); the sign-off's clock items pass, its clock_skew figure is 0.513 ns | K6 |
+| port registers' insertion, for the neighbours | none set | 2.330 ns slow, 1.488 ns typical, 1.027 ns fast (mean over 116); sign-off port skew 0.095 ns clk_core, 0.284 ns pclk, slow | K6 |
+| port budgets | 3.0 ns hist_, 3.4 ns ret_, 10 ns apb_ | sdc, constrained and exceptions pass | K6 |
+| clock-pin slew, typical | at most 150 ps | 77 ps over all sinks (own check), 82.0 ps in sign-off, no pin over | K6 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items; every SRAM output within 64 fF | K6 |
+| utilization, base | 52% +/- 1 on the final database | 53.2% (1,642,346 um2 of cells in 3,086,538 um2 of rows), fails; 48.3% at placement; in `signoff/pending` | K6 |
+| die area | 4.30 to 4.37 mm2 | 4.33 mm2, 2,548.80 x 1,699.20 um (goals pass) | K6 |
+| static IR drop | at most 3% per rail | VDD 0.190% (2.3 mV), VSS 0.454% (5.4 mV), fed at the Integration notes' feed points | K6 |
+| power, workload | none set | 121.9 mW at 135 MHz (clock 52.0 mW, SRAMs 8.6 mW); release 1.0 read 103.4 mW with 33.6 mW of clock, so the clock takes nearly all of the increase (the trunk-and-tap tree of runs/11 and runs/12; not broken down by cell) | K6 |
+| throughput | one pixel per 128 cycles | 128 cycles (FIGURE pixel_cycles) | K6 bench, workload run |
+| latency, last beat to last return | at most 1,100 cycles | 1,024 cycles (FIGURE latency_cycles) | K6 bench, workload run |
+| planned size | 91,000 cells (the final revision's synthesis) | 86,570 cells, 84,034 logic | K6 |
+| cell ceiling | 1.5 times the planned size for the netlist | 84,034 logic cells | K6 |
+| testbench and gate-level simulation | every run passes | 16 of 16 bench items; gatesim 24 of 24 items | K6 |
+| coverage | 90% lines and branches | 99.85% lines, 99.05% branches, with the merge's forwarding branches excluded (proved unreachable by `make formal`) | K6 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 16 of 20 in control (runs/03 and runs/15) | K6 |
+| routing, antennas | clean | 0 router markers, 0 antenna nets, no open or short | K6 |
+| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 items pass | K6 |
+| clock-domain crossings | clean in sign-off | crossings passes, 12 of 12 items | K6 |
+| scan shift | every chain shifts | 8 chains, 11,149 flops, 1,787 cycles (`make scan-shift`) | K6 own checks |
+| four-state reset, reset assertion, TopMetal2 spacing | own checks | all pass, each bad input fails as it must; the block draws no TopMetal2 | K6 own checks |
+| merge cells beside their banks | own floorplan check | 2,108 merge cells outside their channel and west mouth on the final database (fails; in `signoff/pending`) | K6 own checks |
+
+The final revision of the current RTL, run KF6 (placed with keep-outs at
+the channels' east mouths, seven ECO rounds without pin swapping), reads
++0.107 ns of setup and +0.057 ns of fast hold on its final database and
+passes the project's clock check at every corner (2.625 / 0.278 ns slow);
+its sign-off run had not finished when this was written (runs/16). The table
+below is release 1.0's, of the RTL before the mends.
 
 Final revision of release 1.0, RTL before the mends (eco/, runs/08_final_revision.rst): run KF1,
 `REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff` in the same
@@ -122,7 +113,7 @@ KF1's own checks end `signoff: 10 passed, 4 failed`.
 The final revision's routed layout (Metal2 to TopMetal1, from FF7's GDS by
 scripts/routed_picture.py) is runs/layout_routed_final.png.
 
-Release 1.0's release bars (runs/09_clean_checkout.rst); neither the release bars nor `make views` have been run on K3:
+Release 1.0's release bars (runs/09_clean_checkout.rst); neither the release bars nor `make views` have been run on K6 or KF6:
 
 - RLK1 on K1's databases: `signoff run signoff/rgs.toml --release` gives
   SIGNOFF PASS rgs-base, 30 checks pass, and the record check passes
