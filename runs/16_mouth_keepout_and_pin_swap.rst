@@ -345,7 +345,7 @@ KF6's sign-off
 The sign-off run of that ``make signoff`` was killed by the kernel for
 memory (``Out of memory: Killed process ... (python3) ... anon-rss:11843572kB``)
 while both revisions' sign-off runs were in their DRC at once on a
-47 GB machine. Before that it had printed 22 checks passing and one
+47 GB machine. Before that it had printed 23 checks passing and one
 failing::
 
     FAIL  crossings    8 of 11 items passed, 420 s
