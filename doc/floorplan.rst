@@ -523,6 +523,13 @@ routed again. Each round writes its repair's own reading
 (``reports/ecoN+1_before.txt``), and the difference is the part of a round
 that its routing decides (runs/15).
 
+Both revisions take all seven rounds. The final revision's setup repair in
+rounds 1 to 3 leaves out the resizer's pin-swap move (``ECO_PIN_SWAP=0`` in
+the Makefile, ``-skip_pin_swap``): in the final revision's round 3 that move
+crashed the installed OpenROAD with signal 11 in the global router's
+callback on a pin's disconnect (run record of KF5). The base keeps the move,
+and its rounds ran without a crash.
+
 Port buffers
 ~~~~~~~~~~~~
 

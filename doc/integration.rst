@@ -75,13 +75,13 @@ Either clock may stop while the other runs. Tiles stream without pclk, and
 ID, STATUS reads and the settings registers answer without clk_core. An
 access that needs the core waits until clk_core runs.
 
-The figures below are from the signed-off base of the current RTL, run K3
-(runs/15_settings_and_reset_mends.rst), over all 10,728 clk_core sinks,
+The figures below are from the signed-off base of the current RTL, run K6
+(runs/16_mouth_keepout_and_pin_swap.rst), over all 10,728 clk_core sinks,
 SRAM clock pins included, with ``scripts/check_clock.tcl`` in a session with
 one corner loaded, on the flow's extraction under the functional
 constraints. The port registers are the 116 flops named above.
 
-.. list-table:: clk_core insertion of the base, run K3 (ns)
+.. list-table:: clk_core insertion of the base, run K6 (ns)
    :header-rows: 1
 
    * - corner
@@ -89,60 +89,54 @@ constraints. The port registers are the 116 flops named above.
      - latest sink
      - skew over all sinks
    * - slow
-     - 2.329 (2.281 to 2.380)
-     - 2.477
-     - 0.317
+     - 2.330 (2.279 to 2.391)
+     - 2.489
+     - 0.335
    * - typical
-     - 1.488 (1.430 to 1.529)
-     - 1.587
-     - 0.207
+     - 1.488 (1.429 to 1.527)
+     - 1.624
+     - 0.251
    * - fast
-     - 1.028 (0.971 to 1.068)
-     - 1.107
-     - 0.167
+     - 1.027 (0.971 to 1.067)
+     - 1.133
+     - 0.192
 
 The neighbours should balance their port flops to the mean at the port
-registers. All three corners are inside the clock targets. The sign-off's
-clock items pass on the same database, with a clock_skew figure of
-0.506 ns and a port skew of 0.094 ns at the slow corner. ``make views``
-has not been run on K3, so its Liberty models' insertion is not given
-here; release 1.0's base models read 2.208, 1.489 and 1.073 ns.
+registers. All three corners are inside the clock targets. The latest
+sinks are the registers whose clocks the last ECO rounds delayed for
+setup. The sign-off's clock items pass on the same database, with a
+clock_skew figure of 0.513 ns and a port skew of 0.095 ns at the slow
+corner. ``make views`` has not been run on K6, so its Liberty models'
+insertion is not given here; release 1.0's base models read 2.208, 1.489
+and 1.073 ns.
 
-The final revision of the current RTL has no signed-off layout yet. The
-figures below are release 1.0's, of the RTL before the mends of
-runs/15, from its final database FF7 (runs/08_final_revision.rst) over all
-11,066 clk_core sinks with the same check. Its tree is later and wider:
+The final revision of the current RTL, run KF6, reads as follows over all
+11,405 clk_core sinks with the same check, on its final database:
 
-.. list-table:: clk_core insertion of the final revision, run FF7 (ns)
+.. list-table:: clk_core insertion of the final revision, run KF6 (ns)
    :header-rows: 1
 
    * - corner
      - port registers, mean (range)
      - latest sink
      - skew over all sinks
-     - timing model, clk_core insertion
    * - slow
-     - 2.506 (2.446 to 2.555)
-     - 3.241
-     - 1.113
-     - 2.742
+     - 2.486 (2.382 to 2.575)
+     - 2.625
+     - 0.278
    * - typical
-     - 1.580 (1.531 to 1.620)
-     - 2.147
-     - 0.794
-     - 1.868
+     - 1.588 (1.489 to 1.648)
+     - 1.716
+     - 0.227
    * - fast
-     - 1.072 (1.027 to 1.105)
-     - 1.520
-     - 0.615
-     - 1.360
+     - 1.099 (1.017 to 1.163)
+     - 1.216
+     - 0.200
 
-Its port registers sit about 0.35 ns (slow) later than release 1.0's base (2.152 ns), so a top
-level that takes the final revision must balance to these figures and not
-the base's. The latest sink at the slow corner is over the 3.0 ns of the
-clock targets, and the skew is over 0.6 ns at every corner: both stand as
-open items of the final revision, while the sign-off's own clock items
-pass on it (run SF4).
+Its port registers sit about 0.16 ns (slow) later than the base's, so a
+top level that takes the final revision must balance to these figures and
+not the base's. All three corners are inside the clock targets. ``make
+final-views`` has not been run on KF6.
 
 Reset and start-up
 ------------------
@@ -245,7 +239,7 @@ installed, and the top level should keep its own constraints for the block's
 ports.
 
 The views below are release 1.0's, of the RTL before the mends of
-runs/15; ``make views`` has not been run on K3. The base's views were
+runs/15; ``make views`` has not been run on K6. The base's views were
 written from F5 by ``make views`` and every step
 passed (``VIEWS PASS``): the abstract reads back into OpenROAD as a
 2,548.8 x 1,699.2 um block with 230 pins and nothing on TopMetal2, the
@@ -267,7 +261,7 @@ Scan and test modes
 
 Every flop is a scan flop, and the flops are stitched into eight chains after
 global placement (Floorplan, Scan). Chains 0 to 6 shift on clk_core and
-chain 7 on pclk. At the placement of run K3 (the base from 5eb0180), chains 0
+chain 7 on pclk. At the placement of runs K3 to K6 (the base from 5eb0180), chains 0
 to 6 held 1,530 or 1,531 flops each and chain 7 held 433, 11,149 scan flops in
 all.
 The counts can move slightly with each placement, and the build's chain
@@ -320,9 +314,10 @@ writes the netlist, traces every chain from scan_in to scan_out, and shifts a
 pattern through all eight chains at 25 MHz in a gate-level simulation with
 the kit's cell models. The check passes when each chain delivers the pattern
 after exactly its traced length. On the signed-off base of the current
-RTL (K3's own checks) it passed with all eight chains (1,531 flops on
+RTL (K6's own checks) it passed with all eight chains (1,531 flops on
 chains 0 to 5, 1,530 on chain 6, 433 on chain 7), 11,149 flops and 1,787
-cycles. ``make scan-shift-bad`` cuts
+cycles, and on the final revision (KF6) with 11,826 flops (1,627 or 1,628
+on chains 0 to 6, 433 on chain 7) and 1,884 cycles. ``make scan-shift-bad`` cuts
 chain 3 open and must fail.
 
 Revisions
