@@ -358,3 +358,33 @@ into the pclk synchronizer. 43f0ea6 gives the final revision the base's two
 entries. ``signoff run signoff/rgs_final.toml --only crossings`` (four
 threads, own ``--out``) then passed, 12 of 12 items. The whole sign-off run
 was started again alone, once the base's had ended.
+``signoff run signoff/rgs_final.toml -j 8 --out build/signoff/final
+--record``, in the same clone pulled to 43f0ea6 (eight threads on cores 0
+to 7, nothing else running beside it), printed::
+
+    PASS  frozen       5 of 5 items passed, 417 s
+    PASS  crossings    12 of 12 items passed, 442 s
+    PASS  slack        57 of 57 items passed, 497 s
+    PASS  lvs          12 of 12 items passed, 1207 s
+    PASS  drc          3 of 3 items passed, 3502 s
+    SIGNOFF PASS rgs-final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Recorded figures (``runs/signoff.csv``): setup +0.107414 ns, hold
++0.056952 ns (fast), 91,072 cells in synthesis, 1,759,462 um2 of cells,
+6.194 m of wire, 134.5 mW on the workload run (clock 62.9 mW, sequential
+56.4 mW, SRAMs 8.6 mW; release 1.0's final revision read 108.7 mW with
+37.0 mW of clock), IR drop 0.182% on VDD and 0.336% on VSS, clock_skew
+0.265 ns, and port skew 0.108 ns (clk_core) and 0.198 ns (pclk) at the slow
+corner. The mutant check kept the same six survivors as the base's, and
+coverage read 99.72% of lines and 98.73% of branches. The routed layout is
+``layout_routed_kf6.png``.
+
+What was not run
+----------------
+
+- ``signoff run --release`` and ``make views`` / ``make final-views`` on K6
+  and KF6.
+- KF6's own checks were not run again after 43f0ea6, which changes only
+  the sign-off configuration that they do not read.
+- Pin swapping was left out of the final revision's rounds on the strength
+  of one crash; whether the crash recurs on other inputs was not tried.

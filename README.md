@@ -62,56 +62,51 @@ outside their channels), both listed in `signoff/pending`.
 | four-state reset, reset assertion, TopMetal2 spacing | own checks | all pass, each bad input fails as it must; the block draws no TopMetal2 | K6 own checks |
 | merge cells beside their banks | own floorplan check | 2,108 merge cells outside their channel and west mouth on the final database (fails; in `signoff/pending`) | K6 own checks |
 
-The final revision of the current RTL, run KF6 (placed with keep-outs at
-the channels' east mouths, seven ECO rounds without pin swapping), reads
-+0.107 ns of setup and +0.057 ns of fast hold on its final database and
-passes the project's clock check at every corner (2.625 / 0.278 ns slow);
-its sign-off run had not finished when this was written (runs/16). The table
-below is release 1.0's, of the RTL before the mends.
-
-Final revision of release 1.0, RTL before the mends (eco/, runs/08_final_revision.rst): run KF1,
-`REVISIONS=final SIGNOFF_ARGS=--record THREADS=8 make signoff` in the same
-clean clone of ac67e72 (runs/09_clean_checkout.rst), printed `SIGNOFF PASS
-rgs-final: 30 passed` in every mode and corner. Its flow is the base's,
-with seven ECO rounds for the final revision. It rebuilt FF7's final
-database and GDS byte for byte, so its figures are SF4's (106 of 107
-report figures are the same; the one that differs is a simulation's run
-time). runs/signoff.csv holds its recorded rows, which are SF4's.
-
-Some of the project's own checks fail on the same database and stand in
-`signoff/pending`:
-
-- the clock check's insertion at the slow corner (3.241 ns against 3.0 ns);
-- the clock check's skew at every corner;
-- the floorplan check's merge_cells item.
-
-KF1's own checks end `signoff: 10 passed, 4 failed`.
+The final revision is signed off: run KF6, in a fresh clone of 3e98cbe
+with KF5's build folder, placed with 50 um keep-outs at the bank channels'
+east mouths and taken through seven ECO rounds without the resizer's pin
+swapping (Floorplan, ECO rounds), printed `SIGNOFF PASS rgs-final: 30
+passed` in every mode and corner, lock, frozen, crossings, DRC and LVS among
+them. Its `make signoff` (`REVISIONS=final`) built it through GDS and ran
+the own checks; its sign-off step was killed for memory while the base's
+ran beside it and, before that, failed crossings on an entry that
+signoff/rgs_final.toml lacked since the mends. The sign-off run itself,
+`signoff run signoff/rgs_final.toml -j 8 --record`, then ran alone on the
+same databases at 43f0ea6, whose only change to 3e98cbe is that entry
+(runs/16). runs/signoff.csv holds its recorded rows. KF6's own checks end
+`signoff: 15 passed, 2 failed`: the sign-off step above, and the floorplan
+check's merge_cells item (6,813 outside their channels, in
+`signoff/pending`); the clock check passes at every corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, final revision | SIGNOFF PASS | SIGNOFF PASS rgs-final, 30 checks pass; release bars 31 checks (RLKF1) | KF1 |
-| outline, pins, pin order, power grid | the base's | frozen check passes (5 of 5 items) against the base's final database | KF1 |
-| planned size | 91,000 cells (the final revision's synthesis) | 91,014 cells in synthesis, 88,514 logic | KF1 |
-| utilization | about 56% | 55.1% (1,701,343 um2 of cells in the base's 3,086,538 um2 of rows) | KF1 |
-| clk_core setup, func, slow | 7.407 ns | WNS +0.06691 ns (flow +0.068 ns); +1.574 ns typical, +2.364 ns fast | KF1 |
-| hold, every mode and corner | met | +0.054455 ns worst (fast; flow +0.054), +0.108 ns typical, +0.133 ns slow | KF1 |
-| shift and capture, 40 ns | met | setup +0.819 ns slow, hold +0.054 ns fast | KF1 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items | KF1 |
-| clock-pin slew, typical | at most 150 ps | 85.4 ps (sign-off); 96 ps over all sinks (own check) | KF1 |
-| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 3.241 / 1.113 ns slow (both fail; round 6's delay cell also puts u_peak.field_sum[11] at 3.071 ns), 2.147 / 0.794 ns typical (skew fails), 1.520 / 0.615 ns fast (skew fails), over all 11,066 sinks (scripts/check_clock.tcl); the sign-off's clock items pass, its clock_skew figure is 1.060 ns and port skew 0.475 ns | KF1 |
-| port registers' insertion, for the neighbours | none set | 2.506 ns slow, 1.580 ns typical, 1.072 ns fast (mean over 115) | KF1 |
-| static IR drop | at most 3% per rail | VDD 0.206% (2.5 mV), VSS 0.440% (5.3 mV) | KF1 |
-| power, workload | none set | 108.7 mW at 135 MHz (clock 37.0 mW, SRAMs 8.6 mW) | KF1 |
-| DRC, LVS, routing | clean | DRC 0 markers, LVS 12 of 12 items, 0 router markers | KF1 |
-| testbench and gate-level simulation | every run passes | bench 16 of 16 items; gatesim 24 of 24 items | KF1 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.72% lines, 98.89% branches; 93.3% of mutants, 85.0% in control | KF1 |
-| throughput and latency | 128 cycles a pixel, at most 1,100 cycles | 128 cycles, latency 1,037 cycles (FIGURE lines of the workload run) | KF1 bench |
-| scan shift, reset, TopMetal2 | own checks | 8 chains, 11,487 scan flops shift; reset check passes; no TM2.bR violation | KF1 own checks |
-| merge cells beside their banks | own floorplan check | 7,419 merge cells outside their channel and west mouth (fails) | KF1 own checks |
-| views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make final-views` passes every step; timing model insertion 2.742 / 1.868 / 1.360 ns slow / typical / fast | FF7 (the database KF1 rebuilt byte for byte) |
+| sign-off, final revision | SIGNOFF PASS | SIGNOFF PASS rgs-final, 30 checks pass | KF6 |
+| outline, pins, pin order, power grid | the base's | frozen check passes (5 of 5 items) against the base's final database | KF6 |
+| planned size | 91,000 cells (the final revision's synthesis) | 91,072 cells in synthesis, 88,536 logic | KF6 |
+| utilization | about 56% | 57.0% (1,759,462 um2 of cells in the base's 3,086,538 um2 of rows) | KF6 |
+| clk_core setup, func, slow | 7.407 ns | WNS +0.107414 ns (flow +0.107 ns; u_merge[0].peak_buffer[2] to u_peak.field_sum[52]); +1.761 ns typical, +2.518 ns fast | KF6 |
+| hold, every mode and corner | met | +0.056952 ns worst (fast; flow +0.057), +0.131 ns typical, +0.171 ns slow | KF6 |
+| shift and capture, 40 ns | met | setup +1.361 ns slow, hold +0.057 ns fast | KF6 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes, 28 of 28 items | KF6 |
+| clock-pin slew, typical | at most 150 ps | 87.3 ps (sign-off); 87 ps over all sinks (own check) | KF6 |
+| clk_core insertion delay and skew | at most 3.0 ns, within 0.6 ns | 2.625 / 0.278 ns slow, 1.716 / 0.227 ns typical, 1.216 / 0.200 ns fast, over all 11,405 sinks with SRAM clock pins (scripts/check_clock.tcl, passes); the sign-off's clock items pass, its clock_skew figure is 0.265 ns and port skew 0.108 ns clk_core, 0.198 ns pclk, slow | KF6 |
+| port registers' insertion, for the neighbours | none set | 2.486 ns slow, 1.588 ns typical, 1.099 ns fast (mean over 116) | KF6 |
+| static IR drop | at most 3% per rail | VDD 0.182% (2.2 mV), VSS 0.336% (4.0 mV) | KF6 |
+| power, workload | none set | 134.5 mW at 135 MHz (clock 62.9 mW, SRAMs 8.6 mW) | KF6 |
+| DRC, LVS, routing | clean | DRC 0 markers, LVS 12 of 12 items, 0 router markers | KF6 |
+| clock-domain crossings | clean in sign-off | crossings passes, 12 of 12 items | KF6 |
+| testbench and gate-level simulation | every run passes | bench 16 of 16 items; gatesim 24 of 24 items | KF6 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.72% lines, 98.73% branches; 28 of 30 mutants, 16 of 20 in control | KF6 |
+| throughput and latency | 128 cycles a pixel, at most 1,100 cycles | 128 cycles, latency 1,037 cycles (FIGURE lines of the workload run) | KF6 bench |
+| scan shift, reset, reset assertion, TopMetal2 | own checks | 8 chains, 11,826 scan flops, 1,884 cycles; reset and reset assertion checks pass; no TopMetal2; each bad input fails | KF6 own checks |
+| merge cells beside their banks | own floorplan check | 6,813 merge cells outside their channel and west mouth (fails; in `signoff/pending`) | KF6 own checks |
+| views | GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode | not run on KF6 (`make final-views` passed on release 1.0's FF7) | \- |
 
-The final revision's routed layout (Metal2 to TopMetal1, from FF7's GDS by
-scripts/routed_picture.py) is runs/layout_routed_final.png.
+The final revision's routed layout (Metal2 to TopMetal1, from KF6's GDS by
+scripts/routed_picture.py) is runs/layout_routed_kf6.png. Release 1.0's
+final revision (run KF1, the RTL before the mends) is in
+runs/09_clean_checkout.rst; its layout picture is
+runs/layout_routed_final.png.
 
 Release 1.0's release bars (runs/09_clean_checkout.rst); neither the release bars nor `make views` have been run on K6 or KF6:
 
@@ -133,7 +128,7 @@ product each, and a peak engine with a four-bins-a-cycle filter, cost 2.7
 times that (runs/01_first_synthesis.rst). The specification's limits were
 corrected at RTL freeze to 89,000 cells, with a goal on the die area (4.30 to
 4.37 mm2) that holds the outline at 52%, and after the final drop to 91,000
-cells, the final revision's synthesis (91,014 cells; the base has 86,214, and 86,570 with the mends of runs/15). The outline is 2,548.80 x
+cells, the final revision's synthesis (91,014 cells, and 91,072 with the mends of runs/15; the base has 86,214, and 86,570 with the mends). The outline is 2,548.80 x
 1,699.20 um (4.33 mm2), and its pins are given in Floorplan, Pins
 (doc/pins.rst, generated by scripts/pin_table.py).
 
