@@ -258,7 +258,7 @@
      "gain": ("job_gain", gain_without_minimum),
 --- a/model/make_vectors.py
 +++ b/model/make_vectors.py
-@@ -689,6 +689,187 @@
+@@ -774,6 +774,187 @@
      require(returns[-1][1] >> 63, "dropped_shots", "tile 3 does not give an empty beat")
  
  
@@ -446,10 +446,10 @@
  SCENARIOS = {
      "workload": (workload, 1),
      "overlap": (overlap, 2),
-@@ -701,6 +882,8 @@
-     "seam": (seam, 9),
-     "settings_edge": (settings_edge, 12),
+@@ -788,6 +969,8 @@
      "dropped_shots": (dropped_shots, 13),
+     "ties": (ties, 14),
+     "early_drop": (early_drop, 15),
 +    "weighting": (weighting, 10),
 +    "gaps": (gaps, 11),
  }
@@ -1004,10 +1004,10 @@
 +    clear_status();
 +  endtask
 +
-   task automatic test_random();
-     power_up(120.0);
-     wait_core_up();
-@@ -2097,6 +2195,7 @@
+   // Tile 1 of early_drop ends inside its gate 0 after tile 0 has filled tile buffer 0, so it drops no begun tile,
+   // and buffer 0 stays busy while ret_ready is low: gate 0 of tile 3 waits for the peak engine to release it.
+   task automatic test_early_drop();
+@@ -2131,6 +2229,7 @@
      for (int tile = 0; tile < MAX_TILES; tile++) begin
        plan_first_cycle[tile] = -1;
        plan_last_cycle[tile] = -1;
@@ -1015,8 +1015,8 @@
      end
      for (int index = 0; index < MAX_BEATS; index++) begin
        beat_tile[index] = -1;
-@@ -2131,11 +2230,16 @@
-         test_plain("seam", 0, 0);
+@@ -2166,11 +2265,16 @@
+         test_plain("ties", 0, 0);
          test_commit();
          test_plain("empty", 15, 10);
 +        test_plain("weighting", 0, 0);
@@ -1032,4 +1032,4 @@
 +      end
        "random": test_random();
        "settings_edge": test_settings_edge();
-       "dropped_shots": test_dropped_shots();
+       "dropped_shots": begin

@@ -581,6 +581,91 @@ def seam(rng, root):
     write_scenario(root, scenario)
 
 
+def early_drop(rng, root):
+    # Tile 0 fills tile buffer 0 while ret_ready is low, and tile 1 ends on beat 5, inside its gate 0, so no gate of
+    # it reaches the lanes and no begun tile is dropped. Tile 2 fills buffer 1, and gate 0 of tile 3 must wait until
+    # the peak engine releases buffer 0. Tile 0 has a target inside gate 0 of every pixel and tile 3 has none there,
+    # so tile 3's gate 0 merged early into buffer 0 would change the returns of each pixel that the stalled engine
+    # has not yet read.
+    sets = [registers(threshold=0x2000)]
+    scenario = Scenario("early_drop", factor_words(rng), sets)
+    settings = scenario.settings[0]
+    quiet = 0.003
+
+    def near_and_far(pixel):
+        return [(6.0 + 4 * pixel + 2 * rng.random(), 0.3, 0.9)] + random_targets(rng, 1, photons=(0.15, 0.4), near=60)
+
+    first = lidar_tile(rng, settings.shots, scenario.factors, [(quiet, near_and_far(p)) for p in range(model.PIXELS)])
+    last = lidar_tile(rng, settings.shots, scenario.factors,
+                      [(quiet, random_targets(rng, 2, photons=(0.15, 0.4), near=100)) for _ in range(model.PIXELS)])
+    middle = lidar_tile(rng, settings.shots, scenario.factors,
+                        [(quiet, random_targets(rng, 2, photons=(0.15, 0.4))) for _ in range(model.PIXELS)])
+    for pixel in range(model.PIXELS):
+        mixed = [list(gate) for gate in first]
+        mixed[0][pixel] = list(last[0][pixel])
+        _, _, own = pixel_trace(scenario, first, pixel, 0)
+        _, _, other = pixel_trace(scenario, mixed, pixel, 0)
+        require(own.kept != other.kept, "early_drop", "pixel %d keeps its targets with tile 3's gate 0" % pixel)
+
+    scenario.add_tile(first, 0)
+    scenario.add_raw(model.tile_beats(middle)[:6], 5, 0)
+    scenario.add_tile(middle, 0)
+    scenario.add_tile(last, 0)
+    returns = write_scenario(root, scenario)
+    numbers = sorted({model.unpack_return(word)["tile"] for _, word in returns})
+    require(numbers == [0, 2, 3], "early_drop", "tiles %s returned" % numbers)
+
+
+def ties(rng, root):
+    # Targets, step 5: a candidate with the same f as the open target is dropped. Single-bin spikes and a two-tap
+    # filter put each candidate one bin before its spike, and spikes three bins apart give two candidates in one
+    # group of four bins (bins 4m and 4m + 3), which the peak engine takes in the same cycle. Each pixel is a
+    # (candidate bin, corrected height) list and the targets it must give: a tie within one group after the first
+    # candidate opened a target (pixels 0 and 7, where pixel 7 lies in gate 2), after it closed one (1) and after it
+    # replaced a weaker one (2), and the same for two pairs (6); a tie with the open target from the next group (3),
+    # and from the second of a group whose first is weaker (4). Pixel 5 is the control: a second candidate one
+    # count stronger replaces the first.
+    sets = [registers(shots=60000, min_count=0xFFFFF, filter=0x4000_0000, threshold=1, separation=9)]
+    scenario = Scenario("ties", [0x1000_1000] * 256, sets)
+    settings = scenario.settings[0]
+    layouts = [
+        ([(8, 100), (11, 100)], [8]),
+        ([(4, 100), (16, 100), (19, 100)], [4, 16]),
+        ([(10, 50), (12, 100), (15, 100)], [12]),
+        ([(24, 100), (29, 100)], [24]),
+        ([(32, 100), (36, 80), (39, 100)], [32]),
+        ([(8, 100), (11, 101)], [11]),
+        ([(20, 100), (23, 100), (40, 100), (43, 100)], [20, 40]),
+        ([(120, 100), (123, 100)], [120]),
+    ]
+    counts = empty_counts()
+    for pixel, (spikes, _) in enumerate(layouts):
+        for candidate, height in spikes:
+            gate = (candidate + 1) // model.GATE_STEP
+            job = counts[gate][pixel]
+            spike = candidate + 1 - model.GATE_STEP * gate
+            require(16 <= spike < model.BINS - model.OVERLAP or gate == 0 and spike < model.BINS - model.OVERLAP,
+                    "ties", "pixel %d spike %d is in an overlap" % (pixel, candidate + 1))
+            # Coates correction only raises a count, so the raw count is the largest one not above the height
+            job[spike] = height
+            while model.correct_job(job, settings.shots, scenario.factors[gate])[0][spike] > height:
+                job[spike] -= 1
+    scenario.add_tile(counts, 0)
+
+    for pixel, (spikes, targets) in enumerate(layouts):
+        _, _, peaks = pixel_trace(scenario, counts, pixel, 0)
+        require(peaks.candidates == [candidate for candidate, _ in spikes], "ties",
+                "pixel %d candidates %s" % (pixel, peaks.candidates))
+        require([peaks.filtered[candidate] for candidate, _ in spikes] == [64 * height for _, height in spikes],
+                "ties", "pixel %d heights %s" % (pixel, [peaks.filtered[c] // 64 for c, _ in spikes]))
+        require(peaks.targets == targets, "ties", "pixel %d targets %s" % (pixel, peaks.targets))
+    pairs = [(first, second) for spikes, _ in layouts for (first, _), (second, _) in zip(spikes, spikes[1:])
+             if first // 4 == second // 4]
+    require(len(pairs) == 8, "ties", "%d candidate pairs share a group" % len(pairs))
+
+    write_scenario(root, scenario)
+
+
 def random_settings(rng, edge):
     def pick(width, edges):
         if rng.random() < edge:
@@ -701,6 +786,8 @@ SCENARIOS = {
     "seam": (seam, 9),
     "settings_edge": (settings_edge, 12),
     "dropped_shots": (dropped_shots, 13),
+    "ties": (ties, 14),
+    "early_drop": (early_drop, 15),
 }
 
 

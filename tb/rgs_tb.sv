@@ -2057,6 +2057,40 @@ module rgs_tb;
     clear_status();
   endtask
 
+  // Tile 1 of early_drop ends inside its gate 0 after tile 0 has filled tile buffer 0, so it drops no begun tile,
+  // and buffer 0 stays busy while ret_ready is low: gate 0 of tile 3 waits for the peak engine to release it.
+  task automatic test_early_drop();
+    int low_cycles;
+    longint since;
+    power_up(120.0);
+    wait_core_up();
+    start_case("early_drop", 1'b1);
+    if (plan_count != 4 || !plan_kept[0] || plan_kept[1] || !plan_kept[2] || !plan_kept[3]) begin
+      fail("bench: early_drop does not hold tile 1 as its only dropped tile");
+      return;
+    end
+    commit_set(plan_set[0]);
+    ready_hold_low = 1'b1;
+    limit = beat_count;
+    low_cycles = 0;
+    since = cycle;
+    while (low_cycles < 2000 && cycle - since < 20000) begin
+      @(posedge clk_core);
+      low_cycles = seen_hist_ready === 1'b0 ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 2000 || cursor < plan_first[3] || cursor >= plan_first[3] + 512) begin
+      fail({$sformatf("with ret_ready held low, hist_ready was 0 for %0d cycles at beat %0d; ", low_cycles, cursor),
+            $sformatf("it must stay 0 inside gates 0 to 3 of tile 3 (beats %0d to %0d), ", plan_first[3],
+                      plan_first[3] + 511),
+            "because both tile buffers are full after the early end of tile 1"});
+    end
+    note($sformatf("hist_ready 0 for %0d cycles at beat %0d of %0d, ret_ready raised", low_cycles, cursor,
+                   beat_count));
+    ready_hold_low = 1'b0;
+    drain(6000);
+    clear_status();
+  endtask
+
   task automatic test_random();
     power_up(120.0);
     wait_core_up();
@@ -2129,6 +2163,7 @@ module rgs_tb;
       "overlap": begin
         test_plain("overlap", 0, 0);
         test_plain("seam", 0, 0);
+        test_plain("ties", 0, 0);
         test_commit();
         test_plain("empty", 15, 10);
       end
@@ -2138,7 +2173,10 @@ module rgs_tb;
       "sweep": test_sweep();
       "random": test_random();
       "settings_edge": test_settings_edge();
-      "dropped_shots": test_dropped_shots();
+      "dropped_shots": begin
+        test_dropped_shots();
+        test_early_drop();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d return beats checked in %0d cycles", returns_taken, cycle));
