@@ -62,6 +62,17 @@ outside their channels), both listed in `signoff/pending`.
 | four-state reset, reset assertion, TopMetal2 spacing | own checks | all pass, each bad input fails as it must; the block draws no TopMetal2 | K6 own checks |
 | merge cells beside their banks | own floorplan check | 2,108 merge cells outside their channel and west mouth on the final database (fails; in `signoff/pending`) | K6 own checks |
 
+The bench at bff5bdb has two more tests, for two candidates of equal f in
+one group of four bins and for a tile that ends inside its gate 0 while
+ret_ready is low (runs/17_tie_and_early_drop_tests.rst). The K6 and KF6
+rows come from the bench before them. At bff5bdb, run F17 (`signoff run
+signoff/rgs.toml --only lock,design,bench,mutants,coverage`) passes: bench
+16 of 16 items, lines 99.852%, branches 99.049%, mutants 28 of 30 and 16 of
+20 in control. Run G17 passes the twelve runs on the synthesized netlist.
+The gate-level runs on the final netlist have not been run with the new
+tests, because this machine holds no routed database. The final
+revision's bench passes 16 of 16 items with them (run FB17).
+
 The final revision is signed off: run KF6, in a fresh clone of 3e98cbe
 with KF5's build folder, placed with 50 um keep-outs at the bank channels'
 east mouths and taken through seven ECO rounds without the resizer's pin
