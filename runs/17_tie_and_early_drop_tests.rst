@@ -116,3 +116,10 @@ cycles at beat 2314 of 3079``.
 The twelve runs together took 4.554 s of simulation in B17 (figure
 rtl_simulation_s), against 4.094 s in the same run at 146662e, before
 the new tests.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 6ef5085, with an empty HOME and eight
+threads, printed ``ci: 15 passed, 0 failed``. Its function step passed
+bench 16 of 16 items, coverage 5 of 5 and mutants 2 of 2.
