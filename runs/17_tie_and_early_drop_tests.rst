@@ -1,9 +1,8 @@
 Tie and early-drop tests
 ========================
 
-Two one-line changes to the RTL passed every run of the bench at 146662e.
-Each changes the return beats at the ports of rgs, so each now has a test.
-The RTL is unchanged.
+Each of two one-line changes to the RTL changes the return beats at the
+ports of rgs. The tests below show each one. The RTL is unchanged.
 
 The changes
 -----------
@@ -13,24 +12,22 @@ The changes
   in the same cycle. After the first has opened or replaced the open
   target, the second one replaces it when its f is equal. Specification,
   Peak engine, step 5, says that a candidate with the same f as the open
-  target is dropped. No scenario had two candidates with equal f in one
-  group.
+  target is dropped.
 - ``rgs_staging.sv``, line 202: the line that clears ``tile_active`` is
   deleted. ``tile_active`` then stays set once the first tile has begun.
   Ingest hands over a dropped entry when a tile ends inside its gate 0.
   With the line deleted, that entry is taken as the drop of a begun tile,
   which frees the buffer of the tile before it. If the peak engine is still
   reading that buffer, because ret_ready is low, the next tile but one is
-  merged into it and the engine reads the new tile's bins. The settings_edge
-  scenario has tiles that end inside gate 0, but it runs with ret_ready
-  high. There the engine had released the buffer before any tile could
-  reuse it.
+  merged into it and the engine reads the new tile's bins. The test of it
+  therefore holds ret_ready low.
 
 The tests
 ---------
 
 Both scenarios come from ``model/make_vectors.py``, each on a seed of its
-own (14 and 15). The other scenarios come out byte for byte as before.
+own (14 and 15). Run again, the generator gives the other scenarios byte
+for byte as committed.
 
 - ``ties`` is one tile with the seam scenario's settings: single-bin
   spikes, a two-tap filter, N = 60,000, SEPARATION 9, unit factors. Spikes
